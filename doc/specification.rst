@@ -1,0 +1,377 @@
+Toccoa-LDPC decoder specification
+=================================
+
+The decoder corrects sectors read from NAND flash with a hard-decision bit-flipping algorithm on a quasi-cyclic LDPC code. The flash controller places it twice, once per channel. A sector arrives over a 32-bit stream from the channel interface on the north side, is corrected, and leaves over a 64-bit stream to the buffer manager on the south side. Firmware configures the decoder and reads its counters over an AHB-Lite slave. The ports and registers are given in the interface description. This document gives the function, the micro-architecture, the memories, the clocks, and the floorplan with its budgets.
+
+Code
+----
+
+A codeword is 9,216 bits: 1,024 data bytes and 128 parity bytes. It is arranged as 144 block columns of 64 bits. Columns 0 to 127 carry data and columns 128 to 143 carry parity. The parity-check matrix ``H`` has 16 block rows of 64 checks, 1,024 checks in all.
+
+Every column has exactly four non-zero 64 x 64 circulants, in four different block rows. Entry ``k`` (0 to 3) of column ``c`` is a block row ``row[c][k]`` and a shift ``shift[c][k]``. Column bit ``j`` of column ``c`` takes part in check ``64 * row[c][k] + ((j + shift[c][k]) mod 64)`` for each ``k``. The syndrome is ``H`` times the word, and its bit for each check is the XOR of the bits that take part in it.
+
+The code table obeys these rules:
+
+* Columns ``c``, ``c+1`` and ``c+2`` (mod 144) share no block row.
+* Every block row holds 36 circulants.
+* The Tanner graph has no cycle of length four.
+* The rank of ``H`` over GF(2) is 1,023, and so is the rank of its parity part (columns 128 to 143).
+
+Since every column has weight four, the rows of ``H`` sum to zero and 1,023 is the highest rank possible. The parity part's rank of 1,023 makes every data word encodable: the encoder solves ``H_p p = H_d d`` with one free parity bit set to zero (bit 63 of column 143). The construction and the ranks are given below.
+
+Code table
+----------
+
+The code table is built by the model and carried into the RTL as the generated package ``ldpc_code_pkg`` in ``rtl/ldpc_code_pkg.sv``. You regenerate the package with ``python3 -m model.generate`` from the repository root. The construction draws every random choice from a SplitMix64 generator that the model implements itself, with the seed 0x4C44_5043 (the ASCII of "LDPC", as in the ``ID`` register). It uses no library random stream, dictionary order or hash seed, so every run gives the same table.
+
+The construction has three steps:
+
+1. Block rows. Column ``c`` starts with block rows ``c mod 4``, ``c mod 4 + 4``, ``c mod 4 + 8`` and ``c mod 4 + 12``. This pattern meets the spacing and row-weight rules, but its ranks are far too low. The model then mixes it with 10,000 row swaps. Each swap exchanges one block row between a column and one of the eight columns that follow it, and is kept only if neither column then shares a block row with the two columns on either side of it. A swap never changes a row weight. Further batches of 200 swaps follow until the 16 x 16 base matrix of the parity part has rank 15 over GF(2), which a parity part of rank 1,023 requires.
+2. Data shifts. Columns 0 to 127 get random shifts, one column at a time. A draw is rejected when, for any pair of its block rows, the difference of its two shifts (mod 64) equals that of an earlier column on the same pair of rows, because such a pair of columns closes a cycle of length four.
+3. Parity shifts. Columns 128 to 143 are drawn in the same way, and the draw is repeated until the parity part has rank 1,023.
+
+The model then checks every rule again on the finished table, independently of the construction:
+
+* Every column has four distinct block rows in ascending order and shifts from 0 to 63.
+* Every block row holds 36 circulants.
+* Columns ``c``, ``c+1`` and ``c+2`` (mod 144, with wrap) share no block row.
+* No two columns ``a`` and ``b`` that share block rows ``r1`` and ``r2`` have ``shift[a][r1] - shift[b][r1] + shift[b][r2] - shift[a][r2] = 0 (mod 64)``.
+* No two code bits of the expanded 1,024 x 9,216 matrix share two checks. This also covers two bits of one column.
+* ``H`` and its parity part each have rank 1,023, by GF(2) elimination.
+
+The table that the seed gives has these properties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Result
+   * - Row swaps kept
+     - 10,200 (the first base-matrix check failed, the second passed)
+   * - Draws of data shifts and of parity shifts
+     - 1 and 1
+   * - Circulants per block row
+     - 36 in every block row
+   * - Pairs of block rows used
+     - all 120, by 2 to 15 columns each
+   * - Rank of ``H``
+     - 1,023
+   * - Rank of the parity part
+     - 1,023
+   * - Cycles of length four
+     - none
+   * - Girth
+     - 6, with 3,034 six-cycles of circulants (each stands for 64 cycles of the expanded graph)
+   * - Free parity bit of the encoder
+     - bit 63 of column 143 (codeword bit 9,215)
+
+The encoder eliminates the parity part with pivots taken in ascending column order. Exactly one column has no pivot, and that bit is the free parity bit, which the encoder sets to zero.
+
+A draw that breaks a rule is discarded and drawn again. Each of the three searches stops with an error after 1,000 attempts. If the final check finds a broken rule, ``python3 -m model.generate`` lists each one and exits with an error without writing the package. The model's tests run the check on broken tables (a closed four-cycle, a block row of column 1 moved into one of column 0, a block row repeated in one column, and the residue pattern of step 1, whose ranks are 1,012 for ``H`` and 1,006 for the parity part), and the check reports each of them.
+
+Decoding rule
+-------------
+
+Each bit has three state bits: ``flipped`` (the current value differs from the channel value), ``last_flip`` (the bit toggled in the previous pass over its column) and ``frozen``. The decoder passes over the columns in order, 0 to 143, and one pass over all columns is an iteration. In each pass over a column, each of its 64 bits counts its unsatisfied checks ``u`` (0 to 4) in the syndrome as it stands at that moment, and compares ``u`` with the threshold ``T``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - ``frozen``, or ``u < T``
+     - No change. ``last_flip`` is cleared.
+   * - ``u >= T`` and ``last_flip`` clear
+     - Toggle. ``flipped`` inverts and ``last_flip`` is set.
+   * - ``u >= T`` and ``last_flip`` set
+     - The bit is frozen and an oscillation is recorded. With the revert policy, ``flipped`` is cleared, which restores the channel value. With the freeze policy, ``flipped`` keeps its value. ``last_flip`` is cleared. If ``flipped`` is already clear under the revert policy, nothing but ``frozen`` and ``last_flip`` changes, and the oscillation is still recorded.
+
+The four checks of a bit are updated with ``old flipped XOR new flipped``, so a revert updates them like a toggle. A bit changes when its ``flipped`` value changes.
+
+Updates of a column take effect before the next column's bits count their checks. The decoder's pipeline gives exactly this result, because columns fewer than three slots apart share no block row.
+
+The first iteration of a sector ignores the stored state and starts every bit from ``flipped``, ``last_flip`` and ``frozen`` all clear. It visits all 144 columns and writes the state of every column, even when the syndrome reaches zero on the way.
+
+Threshold control
+~~~~~~~~~~~~~~~~~
+
+The working configuration gives the initial threshold ``T0`` (1 to 4), the floor ``F`` (1 to 4) and the policy. ``T`` starts at ``T0`` for each sector. After the last column of each iteration:
+
+* if an oscillation was recorded during the iteration, ``T`` becomes ``min(T + 1, 4)``;
+* otherwise, if no bit changed during the iteration and ``T > F``, ``T`` becomes ``T - 1``;
+* otherwise ``T`` is unchanged.
+
+The new threshold applies from the first column of the next iteration. Since ``T`` is never below 1, a bit with no unsatisfied check never changes. If ``T0`` is below ``F``, ``T`` starts below the floor and can only rise.
+
+Iterations and the end of decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sector whose input syndrome is zero is clean. It is not decoded, and it leaves with ``out_iterations`` = 0, ``out_fail`` = 0, ``out_corrected`` = 0 and its channel data.
+
+A sector with a non-zero input syndrome is decoded. Iterations are numbered from 1. Decoding ends:
+
+* at the column update after which the syndrome is zero, in iteration ``i`` of 2 or more. The sector reports ``i`` iterations and ``out_fail`` = 0;
+* at the end of iteration 1, if the syndrome was zero after any column update in it. The sector reports 1 iteration and ``out_fail`` = 0;
+* at the end of iteration 24 with a non-zero syndrome. The sector reports 24 iterations and ``out_fail`` = 1.
+
+A sector whose syndrome reaches zero in iteration 24 reports 24 iterations with ``out_fail`` = 0, so the iteration count alone does not tell a failure.
+
+In the hardware the last few columns after a zero syndrome may still be decided, but with a zero syndrome no bit changes, so the result is the same. The state of those columns is the only difference, and no later step reads it.
+
+The output is ``channel XOR flipped`` for data columns 0 to 127. The corrected count is the number of ``flipped`` bits in those columns, even for a failed sector.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The Python model in ``model/`` decodes column by column as above. After every iteration it checks that the syndrome it keeps equals ``H`` times ``channel XOR flipped``. The testbench's expected outputs come from it, and the RTL must match it bit for bit on data, iterations, corrected count and fail flag.
+
+Sectors in flight
+-----------------
+
+The channel memory has three slots of 144 columns. A slot is free, arriving, waiting, decoding, or draining, and slots pass through these states in the order in which their sectors arrived. There are two syndrome stores: the input accumulator, which builds the syndrome of the arriving sector, and the syndrome array, which the decoder updates.
+
+Arrival
+~~~~~~~
+
+The first beat of a sector is accepted only when a slot is free and the accumulator is empty. The input stage then writes each column into the slot and XORs the column's four rotated circulants into the accumulator. After the last column the accumulator is tested for zero:
+
+* zero: the slot is marked clean and the accumulator is emptied;
+* non-zero: the slot is marked noisy, and the accumulator holds the sector's syndrome until the syndrome array takes it.
+
+A short sector empties the accumulator and frees its slot.
+
+Load, decode and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+The syndrome array takes the accumulator's syndrome in one cycle, when the oldest noisy slot that has not been loaded is the one whose syndrome the accumulator holds and the decoder is idle or has just ended a sector. That frees the accumulator for the next arrival. The decoder copies the shadow configuration into its working set in the same cycle. The array's clock gate is enabled in every cycle that loads it, as well as while decoding, so a syndrome that arrives during a drain is taken at once.
+
+Sectors are decoded and drained in arrival order:
+
+* A clean slot needs no decoding. It drains as soon as every older sector has drained, and its drain reads no state memory.
+* A noisy slot starts decoding when its syndrome is in the array, and no earlier decoded sector is still draining or waiting to drain. This keeps the decoder and the drain from reading the state memories at the same time.
+* A decoded slot starts draining once every older sector has drained and the last state write of its decode has landed in the state memories.
+
+A slot is freed when its drain has read its last column from the channel memory.
+
+Output drain
+~~~~~~~~~~~~
+
+The drain reads columns 0 to 127 of its slot from C0 and C1, and the ``flipped`` bits of the same columns from S0 and S3, through read pipelines that cannot be stalled once a read is issued. It issues a read only against a credit from the output FIFO. A read reaches the FIFO six cycles after its address is issued (address register at the pins, macro, capture register, return register, XOR and count register, FIFO write), so the FIFO has 6 + 2 = 8 entries. With ``out_ready`` held high, a sector's 128 beats leave in 128 consecutive cycles. The output register of the stream sits behind the FIFO, so ``out_ready`` is used only at the FIFO's read side and at the credit counter.
+
+Micro-architecture
+------------------
+
+The number of column bits handled per cycle, ``LANES``, sets the size. The planned build has 64 lanes and handles one column per cycle. A build with 32 lanes is legal and handles a column in two cycles with the same memories, but it cannot meet the throughput requirement (see Throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``input_stage``
+     - Registers the stream, packs two beats into a column, writes C0 and C1, and checks the sector length.
+   * - ``input_syndrome``
+     - The input accumulator. 1,024 flip-flops, updated from the four rotated circulants of each arriving column, with a zero test at the end of the sector.
+   * - ``syndrome_array``
+     - The decoder's 1,024 syndrome bits, loaded from the accumulator in one cycle, with four read ports (16-way block-row select and rotation) and an XOR update port (reverse rotation).
+   * - ``flip_unit``
+     - One per lane. Unsatisfied count, threshold compare, state update and change decision.
+   * - ``state_pipeline``
+     - Prefetches each column's 192-bit state word from S0 to S5 and writes back the new word, with registers at the macro pins.
+   * - ``decode_control``
+     - Column counter, code table, iteration and threshold control, zero-syndrome detection and the end of decoding.
+   * - ``sector_control``
+     - The three channel-memory slots and their order, the load of the syndrome array, and the start of decode and drain.
+   * - ``output_stage``
+     - Reads data columns with their ``flipped`` bits, forms ``channel XOR flipped``, counts corrected bits, and holds the credit FIFO and the status.
+   * - ``ahb_registers``
+     - AHB-Lite slave and register file in the ``hclk`` domain, with the configuration and status handshakes.
+   * - wrappers
+     - SRAM macros, clock gates, synchronizers and reset synchronizers.
+
+Syndrome loop
+~~~~~~~~~~~~~
+
+The loop that sets the clock runs from a column's syndrome read to its update. It has three stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - t1
+     - Block-row select and rotation for the four read ports, registered.
+   * - t2
+     - Unsatisfied count, threshold compare and state update in the flip units, registered.
+   * - t3
+     - Reverse rotation of the change vector into the four block rows, and XOR into the array.
+
+Column ``c + 3`` reads the array in the cycle after column ``c``'s update lands, and columns ``c + 1`` and ``c + 2`` share no block row with ``c``. The pipelined decoder therefore gives the serial result exactly.
+
+An iteration takes 146 cycles, 144 columns and two idle slots. The idle slots let the threshold chosen after column 143 reach the flip units before column 0 of the next iteration is decided. The state word has no loop, since a column's state is next needed 146 cycles later, so its reads and writes are pipelined as deeply as the floorplan needs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 25 25
+
+   * - Name
+     - Macro
+     - Contents
+     - Address
+   * - C0, C1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Channel bits, column bits 31:0 in C0 and 63:32 in C1
+     - slot x 144 + column (432 of 512 words)
+   * - S0, S1, S2
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``flipped``, ``last_flip`` and ``frozen`` of lanes 0 to 31
+     - column (144 of 256 words)
+   * - S3, S4, S5
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - The same for lanes 32 to 63
+     - column
+
+Port 0 (read and write) writes and port 1 (read only) reads. The macros give read data after the falling edge, and only a typical-corner timing view exists. Every macro output is therefore captured by a flip-flop placed at the macro before any logic, and every address, mask and write-data pin is driven by a flip-flop at the macro. Timing figures that involve the macros rest on the typical view with a derate, and are estimates.
+
+The address and mask pins of both macros carry a 0.04 ns transition limit in the kit's Liberty, which no sky130hd driver meets. The flow and sign-off read run-time copies of the macro views without that limit, and the SDCs set a transition limit on those pins instead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (hold, setup)
+   * - ``core_clk``
+     - 12.5 ns
+     - 50 ns
+     - 50 ps, 3% of the period
+   * - ``hclk``
+     - 25 ns, asynchronous to ``core_clk``
+     - 50 ns
+     - 50 ps, 3% of the period
+
+In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1, and in ``func`` at 0. Eight scan chains are stitched after placement, each inside one clock domain, and none ends on a synchronizer's first stage.
+
+Clock gates are the kit's ``sdlclkp`` cell behind a wrapper, with the test enable driven by ``scan_en``. They gate the syndrome array and flip units (enabled while decoding and in every cycle that loads the array), the state read path of S0 and S3 with its capture registers (enabled while decoding or draining), the input accumulator between sectors, and the output stage while it is idle.
+
+The configuration crosses from ``hclk`` to ``core_clk`` as one set on a four-phase request and acknowledge handshake with two-stage synchronizers. The sending registers have no reset and are loaded only while the handshake is idle, so a reset of the sending domain cannot change them while the receiver captures them. Resets clear only the requests and the flags of each side. The counters cross back on a handshake of the same kind. Resets are described in the interface description.
+
+Throughput
+----------
+
+A clean sector costs the 288 input cycles. A decoded sector occupies the decoder for 146 cycles an iteration, and its drain then reads 128 columns before the next sector may start decoding. With ``I`` iterations, a sector therefore takes about ``146 I + 128 + 10`` cycles, where the last term covers the load, the end of decoding and the write-back. At the mean of three iterations that is 576 cycles, against the requirement of 720 cycles a sector, a margin of 20%. The testbench's workload run, whose sectors average more than three iterations, prints the measured figure.
+
+With 32 lanes an iteration takes 290 cycles, so three iterations and the drain take about 1,010 cycles, which misses the requirement. That build is kept only as a legal configuration of the RTL.
+
+Floorplan
+---------
+
+The block is one level, ``ldpc_decoder``, implemented flat with hierarchical synthesis so that module names survive into placement. It is a strip of about 3.5:1 between the channel interface on the north side and the buffer manager on the south side.
+
+Size
+~~~~
+
+The eight macros cover 1.713 mm2 (six of 479.78 x 397.5 um and two of 683.1 x 416.54 um). The standard cells were estimated at 0.36 mm2 before synthesis. At the starting utilization of 44%, macros counted, the core is (1.713 + 0.36) / 0.44 = 4.71 mm2, which at 3.5:1 gives a core of about 4,060 um by 1,160 um. The outline is fixed at RTL freeze from the measured cell area.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - West end
+     - 0 to 450
+     - full height
+     - AHB slave and registers, synchronizers, reset synchronizers, clock entry and scan, with their pins on the west edge
+   * - State row
+     - 450 to 3,630
+     - 0 to 438
+     - S0 to S5 in R0, 60 um apart, read port facing north, with their pin registers
+   * - Decoder core
+     - 1,300 to 2,600
+     - 450 to 1,160
+     - Syndrome array interleaved with the input accumulator, read ports, flip units and decode control
+   * - Channel row
+     - 2,600 to 4,030
+     - 694 to 1,160
+     - C0 and C1 in MX, read port facing south, write port facing north
+   * - Input stage
+     - 2,600 to 4,060
+     - north edge
+     - Input registers and packing under the input pins, writing C0 and C1
+   * - Output stage
+     - 3,630 to 4,060
+     - 0 to 684
+     - Credit FIFO, XOR and status at the output pins
+
+Six state macros in one row take 6 x 479.78 + 5 x 60 = 3,179 um of the 4,060 um width, which leaves the west end for the register bus. The state row is 397.5 um tall, so the region above it is about 710 um tall. The decoder core, about 0.27 mm2 of cells, then sits in 1,300 x 710 um = 0.92 mm2 at under 35% density before the clock tree and repair. The state word from the farthest state macro to the flip units travels about 1.5 mm, register to register, which costs about 1.0 ns of buffered wire at the slow corner.
+
+Halos are 10 um. The channels between macros carry soft placement blockages, since the placer otherwise fills them with logic and global routing overflows at their mouths. Signals use met1 to met4. The power grid has met4 straps running north to south and met5 straps running east to west over the whole block, macros included, and met5 carries no signal.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the slow corner a 12.5 ns cycle loses 0.375 ns to uncertainty, which leaves 12.125 ns. With the late derate of 1.11 on cells, that is about 10.9 ns of underated cell delay in a register-to-register path, less the wire. The syndrome loop's read stage has two mux4 levels and a six-level rotation, about 7 ns with buffering at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside, slow corner
+   * - ``in_*`` to the first register
+     - 5.6 ns
+     - 12.5 - 5.6 - 0.375 = 6.5 ns
+   * - Last register to ``out_*``
+     - 5.0 ns
+     - 12.5 - 5.0 - 0.375 = 7.1 ns
+   * - ``h*`` each way
+     - 12.5 ns
+     - 25 - 12.5 - 0.75 = 11.75 ns
+   * - ``scan_*``
+     - 40% of the period
+     - 60% of the period, less uncertainty
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay does not take from them. Each stream and bus port has one register at the pin.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` pin is on the west edge at the height of the decoder core, and the farthest sinks (C1, the output stage) are about 3.9 mm east and up to 0.7 mm north or south of it. One millimetre of double-width met3 driven by a ``clkbuf_16`` takes about 0.6 ns at the slow corner with a slew near 0.4 ns, and a stage of 1.5 mm would break the 0.5 ns clock transition limit. Three trunk stages reach only 3 mm, so the trunk has four stages, and the clock gates are cloned at the register clusters, where they drive the registers directly without a further leaf level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Underated
+     - Derated (1.11)
+   * - Trunk, four stages of paired ``clkbuf_16`` on met3 and met4
+     - 2.40 ns
+     - 2.66 ns
+   * - Cloned clock gate driving its registers
+     - 0.65 ns
+     - 0.72 ns
+   * - Total, against 3.5 ns
+     - 3.05 ns
+     - 3.38 ns
+
+Every ``core_clk`` and ``hclk`` net that drives a clock buffer or clock gate, from the root to the last buffer, is a trunk net. Trunk nets are routed on met3 and met4 at double width and double spacing by a non-default rule. A project script lists every trunk wire with its layer, width and spacing on the routed database, and fails on any wire outside that rule beyond pin access. Another reads the slew at every clock-tree pin at each corner and mode and fails above 0.5 ns. Skew is held to 0.6 ns.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail. The controller's grid joins the block only at the ends of the met5 straps on the west and east edges, so the middle of the strip, about 2 mm from either feed, sees the largest drop. With the eight SRAMs at 5 mW each and the logic estimated at 30 mW, the block draws about 70 mW, or 39 mA at 1.8 V. With met5 straps of 3.2 um at a pitch of about 60 um, each rail has about 19 straps, each carrying 2 mA spread along its length. A strap of 4,060 um at about 0.03 ohm a square is about 38 ohm, and a strap fed from both ends with a uniform load drops ``I R / 8``, about 10 mV. That is 0.5% of each rail, which leaves the rest of the 3% for the met4 straps, the vias and the cell rails. The block's share of the drop is the whole 3%, because the controller's grid above it is budgeted separately by the integrator.

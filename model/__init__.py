@@ -1,0 +1,1 @@
+# Toccoa-LDPC reference model
