@@ -1,0 +1,99 @@
+// Syndrome array
+
+module syndrome_array #(
+  parameter int LANES = 64
+) (
+  input  logic                  clk,
+
+  input  logic                  load,
+  input  logic [1023:0]         load_syndrome,
+
+  input  logic [3:0][3:0]       read_row,
+  input  logic [3:0][5:0]       read_rotation,
+  output logic [3:0][LANES-1:0] unsatisfied,
+
+  input  logic                  update_valid,
+  input  logic [3:0][3:0]       update_row,
+  input  logic [3:0][5:0]       update_rotation,
+  input  logic [LANES-1:0]      change,
+
+  output logic [15:0]           row_nonzero
+);
+
+  logic [15:0][63:0] syndrome;
+  logic [15:0][63:0] row_update;
+  logic [3:0][63:0]  placed;
+
+  function automatic logic [63:0] rotate_right(input logic [63:0] value, input logic [5:0] amount);
+    logic [63:0] result;
+    result = value;
+    for (int level = 0; level < 6; level++) begin
+      if (amount[level]) begin
+        result = (result >> (2 ** level)) | (result << (64 - 2 ** level));
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] rotate_left(input logic [63:0] value, input logic [5:0] amount);
+    logic [63:0] result;
+    result = value;
+    for (int level = 0; level < 6; level++) begin
+      if (amount[level]) begin
+        result = (result << (2 ** level)) | (result >> (64 - 2 ** level));
+      end
+    end
+    return result;
+  endfunction
+
+  // Select the block row in two four-way levels, then rotate
+  for (genvar k = 0; k < 4; k++) begin : g_read_port
+    logic [3:0][63:0] group;
+    logic [63:0]      selected;
+    logic [63:0]      aligned;
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign group[g] = syndrome[4*g + read_row[k][1:0]];
+    end
+
+    assign selected = group[read_row[k][3:2]];
+    assign aligned  = rotate_right(selected, read_rotation[k]);
+
+    always_ff @(posedge clk) begin
+      unsatisfied[k] <= aligned[LANES-1:0];
+    end
+  end
+
+  // Place the change vector in each of the four block rows
+  for (genvar k = 0; k < 4; k++) begin : g_update_port
+    assign placed[k] = rotate_left(64'(change), update_rotation[k]);
+  end
+
+  always_comb begin
+    row_update = '0;
+    for (int row = 0; row < 16; row++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (update_valid && update_row[k] == 4'(row)) begin
+          row_update[row] = row_update[row] | placed[k];
+        end
+      end
+    end
+  end
+
+  // Load or update the array
+  always_ff @(posedge clk) begin
+    if (load) begin
+      syndrome <= load_syndrome;
+    end else begin
+      syndrome <= syndrome ^ row_update;
+    end
+  end
+
+  // Reduce each block row for zero detection
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 16; row++) begin
+      row_nonzero[row] <= |syndrome[row];
+    end
+  end
+
+endmodule
