@@ -39,6 +39,7 @@ class Result:
     zero_column: int = None
     oscillations: int = 0
     reverts: int = 0
+    policy_lanes: int = 0
     thresholds: list = field(default_factory=list)
 
     @property
@@ -124,6 +125,7 @@ class Decoder:
                 if freeze:
                     oscillation = True
                     result.oscillations += popcount(freeze)
+                    result.policy_lanes |= freeze & old
                     if config.revert:
                         result.reverts += popcount(freeze & old)
 

@@ -15,6 +15,9 @@ CASES = REPOSITORY / "tests" / "cases"
 
 REVERT_CONFIG = 0x113
 THRESHOLD_CONFIG = 0x22
+FREEZE_CONFIG = 0x02
+REVERT_POLICY = 0x100
+ALL_LANES = (1 << 64) - 1
 
 # Workload error rate in units of 2^-16 per bit
 WORKLOAD_RATE = 132
@@ -26,6 +29,7 @@ SEEDS = {
     "mixed": 0x4D495844,
     "revert": 0x52455654,
     "config": 0x434F4E46,
+    "freeze": 0x46525A45,
     "lanes": 0x4C414E45,
 }
 
@@ -251,6 +255,32 @@ def build_revert(bench):
     return sectors, config, alternative
 
 
+def build_freeze(bench):
+    generator = SplitMix64(SEEDS["freeze"])
+    config = FREEZE_CONFIG
+    alternative = FREEZE_CONFIG | REVERT_POLICY
+
+    # With the floor at 1 many bits freeze while flipped, which is where the two policies part.
+    # Draw until every lane has done so, so that each flip unit's policy shows at the output.
+    sectors = []
+    lanes = 0
+    for _ in range(CANDIDATE_LIMIT):
+        sector = bench.sector(generator, 20, note="bits frozen while flipped")
+        freeze = bench.decode(sector, config)
+        if freeze.policy_lanes & ~lanes:
+            sectors.append(sector)
+            lanes |= freeze.policy_lanes
+        if lanes == ALL_LANES:
+            break
+    else:
+        raise VectorError(f"lanes {ALL_LANES & ~lanes:016x} never froze a flipped bit in {CANDIDATE_LIMIT} candidates")
+
+    for index, sector in enumerate(sectors):
+        if same_outcome(bench.decode(sector, config), bench.decode(sector, alternative)):
+            raise VectorError(f"freeze sector {index} ends alike under both policies")
+    return sectors, config, alternative
+
+
 def build_config(bench):
     generator = SplitMix64(SEEDS["config"])
     config = DEFAULT_CONFIG
@@ -288,6 +318,7 @@ BUILDERS = {
     "workload": build_workload,
     "mixed": build_mixed,
     "revert": build_revert,
+    "freeze": build_freeze,
     "config": build_config,
     "lanes": build_lanes,
 }
@@ -311,6 +342,12 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
+def end_word(result):
+    if result.clean:
+        return 0
+    return result.iterations << 24 | result.end_column
+
+
 def write_set(bench, output, name, sectors, config, alternative):
     inputs = []
     for sector in sectors:
@@ -328,6 +365,7 @@ def write_set(bench, output, name, sectors, config, alternative):
             outputs += output_lines(sector, result)
         write_lines(output / f"{name}{suffix}.out.hex", outputs)
         write_lines(output / f"{name}{suffix}.status.hex", [f"{result.status:08x}" for result in results])
+        write_lines(output / f"{name}{suffix}.end.hex", [f"{end_word(result):08x}" for result in results])
 
 
 def summary(bench, name, sectors, config):

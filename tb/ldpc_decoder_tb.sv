@@ -451,6 +451,7 @@ module ldpc_decoder_tb;
     int set;
     logic [31:0] revert_value;
     logic [31:0] freeze_value;
+    int freeze;
     set = load_set("revert");
     revert_value = set_config[set][0];
     freeze_value = set_config[set][1];
@@ -469,6 +470,14 @@ module ldpc_decoder_tb;
       fail("bench: byte writes did not build the freeze configuration");
     wait_config_landed();
     send_set(set);
+
+    // Sectors in which every lane freezes a flipped bit, under both policies
+    freeze = load_set("freeze");
+    for (int which = 0; which < 2; which++) begin
+      note($sformatf("revert: freeze set with CONFIG 0x%03h", set_config[freeze][which]));
+      config_write(set_config[freeze][which]);
+      send_set(freeze);
+    end
     sink_mode = SINK_READY;
     background_reads = 0;
     u_ahb.wait_idle();
@@ -511,6 +520,26 @@ module ldpc_decoder_tb;
         u_ahb.wait_id(ids[i]);
       wait_config_landed();
       tag = queue_sector(set, 0);
+      wait_tag(tag);
+    end
+
+    // Follow a write with another after one to six idle hclk cycles, so that the
+    // second arrives before, while and after the core takes the first value
+    note("config: a second write after one to six idle hclk cycles, each pair followed by a sector");
+    for (int gap = 1; gap <= 6; gap++) begin
+      int ids[$];
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      second_value = config_model;
+      first_value = (second_value == main_value) ? alt_value : main_value;
+      ids.push_back(u_ahb.queue(1, TRANS_NONSEQ, 1, SIZE_WORD, ADDR_CONFIG, first_value));
+      for (int i = 0; i < gap; i++)
+        ids.push_back(u_ahb.queue(1, TRANS_IDLE, 0, SIZE_WORD, ADDR_CONFIG, 0));
+      ids.push_back(u_ahb.queue(1, TRANS_NONSEQ, 1, SIZE_WORD, ADDR_CONFIG, second_value));
+      foreach (ids[i])
+        u_ahb.wait_id(ids[i]);
+      wait_config_landed();
+      tag = queue_sector(set, gap % set_count[set]);
       wait_tag(tag);
     end
 
@@ -855,6 +884,25 @@ module ldpc_decoder_tb;
       u_ahb.read(ADDR_SECTORS, value);
     end
     check_counters();
+
+    // Keep hresetn asserted across a core reset, so that no copy can follow the
+    // core reset and the sector must decode with the shadow's reset value
+    note($sformatf("ahb_reset: CONFIG 0x%03h, then core_rst_n pulsed inside a long hresetn while a sector decodes",
+                   alt_value));
+    config_write(alt_value);
+    note("hresetn asserted");
+    hresetn = 1'b0;
+    hcycles(3);
+    pulse_core_reset(core_reset_min);
+    tag = queue_sector(set, 5 % set_count[set]);
+    wait_tag(tag);
+    @(posedge hclk);
+    #0.25;
+    hresetn = 1'b1;
+    hcycles(10);
+    wait_config_landed();
+    tag = queue_sector(set, 6 % set_count[set]);
+    wait_tag(tag);
   endtask
 
   // Minimum-length resets, alone and together, swept over a configuration handshake
@@ -966,6 +1014,50 @@ module ldpc_decoder_tb;
     end
     if (hits < 4)
       fail($sformatf("bench: only %0d arrivals ended during a drain", hits));
+
+    // Decoding ends at the column update that leaves a zero syndrome, so a sector
+    // decoded alone leaves a fixed number of cycles after its last decoder slot
+    note("drain: sectors decoded alone, first output beat against the slot that ends decoding");
+    begin
+      int mixed;
+      int pick_sets[$];
+      int pick_sectors[$];
+      real lowest;
+      real highest;
+      mixed = load_set("mixed");
+      for (int s = 0; s < 12; s++) begin
+        pick_sets.push_back(set);
+        pick_sectors.push_back(s);
+      end
+      pick_sets.push_back(mixed);
+      pick_sectors.push_back(first_sector_where(mixed, 2, 2));
+      pick_sets.push_back(mixed);
+      pick_sectors.push_back(first_sector_where(mixed, 24, 24));
+      lowest = 1.0e9;
+      highest = -1.0e9;
+      foreach (pick_sets[i]) begin
+        int tag;
+        int slot;
+        real lag;
+        wait_traffic_idle();
+        tag = queue_sector(pick_sets[i], pick_sectors[i]);
+        wait_tag(tag);
+        slot = end_slot(pick_sets[i], 0, pick_sectors[i]);
+        lag = (tag_first_out[tag] - tag_last_in[tag]) / period_ns - real'(slot);
+        note($sformatf("drain: %s sector %0d ends in decoder slot %0d, first beat %0.0f cycles after its last beat",
+                       set_name[pick_sets[i]], pick_sectors[i], slot, lag + real'(slot)));
+        if (lag < lowest)
+          lowest = lag;
+        if (lag > highest)
+          highest = lag;
+      end
+
+      // Allow a spread of two cycles, because the end of decoding may take a cycle
+      // more or less to reach the drain for a failed sector than for a converged one
+      if (highest - lowest > 2.0)
+        fail($sformatf("first output beat lags the slot that ends decoding by %0.0f to %0.0f cycles, not by a fixed pipeline delay",
+                       lowest, highest));
+    end
   endtask
 
   // Random mix of sets, lengths, gaps, output stalls, configuration changes and resets
@@ -1113,11 +1205,18 @@ module ldpc_decoder_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    core_rst_n = 1'b0;
-    hresetn = 1'b0;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
     core_reset_min = (8.0 * period_ns > 4.0 * hclk_ns) ? 8.0 * period_ns : 4.0 * hclk_ns;
     hreset_min = core_reset_min;
     note($sformatf("test %s: core_clk %0.2f ns, hclk %0.2f ns", test, period_ns, hclk_ns));
+
+    // Start both resets high and then assert them, because a reset that is low from
+    // time zero has no falling edge and leaves a random start state in every
+    // asynchronously reset flip-flop until the first clock edge
+    #0.2;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
 
     // Hold both resets for their minimum length from the random start state
     fork
@@ -1128,7 +1227,7 @@ module ldpc_decoder_tb;
       begin
         do
           @(posedge hclk);
-        while ($realtime < hreset_min - 0.3);
+        while ($realtime < 0.2 + hreset_min - 0.3);
         #0.25;
         hresetn = 1'b1;
       end

@@ -78,6 +78,7 @@ package ldpc_tb_pkg;
   logic [31:0] set_in     [MAX_SETS][MAX_SECTORS*SECTOR_BEATS];
   logic [63:0] set_out    [MAX_SETS][2][MAX_SECTORS*SECTOR_WORDS];
   logic [31:0] set_status [MAX_SETS][2][MAX_SECTORS];
+  logic [31:0] set_end    [MAX_SETS][2][MAX_SECTORS];
   int          sets_loaded;
 
   logic [31:0] load_words32 [MAX_SECTORS*SECTOR_BEATS];
@@ -141,6 +142,12 @@ package ldpc_tb_pkg;
         fail($sformatf("vector set %s: %s.status.hex shorter than %0d sectors", name, prefix, count));
       for (int i = 0; i < count; i++)
         set_status[id][which][i] = load_words32[i];
+      fill_load_buffers();
+      $readmemh({prefix, ".end.hex"}, load_words32);
+      if (load_words32[count-1] === FILL32)
+        fail($sformatf("vector set %s: %s.end.hex shorter than %0d sectors", name, prefix, count));
+      for (int i = 0; i < count; i++)
+        set_end[id][which][i] = load_words32[i];
     end
 
     note($sformatf("loaded vector set %s: %0d sectors, CONFIG 0x%03h%s", name, count, set_config[id][0],
@@ -162,6 +169,13 @@ package ldpc_tb_pkg;
 
   function automatic logic [31:0] status_word(int set, int which, int sector);
     return set_status[set][which][sector];
+  endfunction
+
+  // Decoder slot whose update ends decoding, with two idle slots after each iteration
+  function automatic int end_slot(int set, int which, int sector);
+    logic [31:0] word;
+    word = set_end[set][which][sector];
+    return (int'(word[28:24]) - 1) * (COLUMNS + 2) + int'(word[7:0]);
   endfunction
 
   function automatic int status_iterations(logic [31:0] status);

@@ -137,9 +137,14 @@ module lanes32_tb;
     $timeformat(-9, 1, " ns", 12);
     init(period_ns, 25.0);
     lanes = 32;
+    note("lanes32: LANES = 32");
+
+    // Start both resets high so that they have a falling edge
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    #0.2;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    note("lanes32: LANES = 32");
 
     // Release both resets after their minimum length
     reset_length = (8.0 * period_ns > 100.0) ? 8.0 * period_ns : 100.0;

@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A clean sector, or a one-error sector that converges at column 13 of iteration 1, follows a heavily corrected one and drains the old ``flipped`` bits. The first sector after reset reads random SRAM contents.
+     - high
+     - Each slot carries a clean flag, and a clean sector drains with ``flipped`` forced to zero. The first iteration ignores the stored state and writes all 144 columns.
+     - ``mixed`` (sectors 3 to 4 and 6 to 7 of the mixed set, and the first sector after reset). Gate-level runs from random memory contents are open until the first sign-off run.
+   * - R2
+     - Under the revert policy a frozen bit is restored without updating its checks, and the syndrome reaches zero on a wrong word.
+     - high
+     - Checks are updated with ``old flipped XOR new flipped``. The model checks the syndrome against ``H`` after every iteration.
+     - ``revert`` (32 reverts in 12 sectors, the same inputs under the freeze policy, and the ``freeze`` set, in which every lane freezes a flipped bit). The model's syndrome check in ``tests/test_model.py``.
+   * - R3
+     - The drain has about four reads in flight, and a two-entry output buffer loses beats when ``out_ready`` falls.
+     - high
+     - The drain issues against credits from an eight-entry FIFO (a six-cycle round trip plus two).
+     - ``stall`` (``out_ready`` low at every beat position, the last included), ``mixed`` and ``random`` with random ``out_ready``.
+   * - R4
+     - Three channel slots but two syndrome stores: a third arrival overwrites a waiting syndrome.
+     - high
+     - ``in_ready`` is low at a sector's first beat while the accumulator holds a syndrome that the array has not taken.
+     - ``mixed`` (a 24-iteration sector followed by two arrivals) and ``stall`` (six noisy sectors with ``out_ready`` held low).
+   * - R5
+     - A reset of one domain leaves the core and the register file with different configurations, and a write in mid-decode changes a sector part-way.
+     - medium
+     - The configuration crosses as one set into a shadow copy, taken into the working set at the sector's load. The register file sends the set again after either reset.
+     - ``core_reset``, ``ahb_reset`` and ``config`` (a write swept over 28 cycle positions around a decode start).
+   * - R6
+     - A table that meets the spacing, row-weight and girth rules can have rank 1,012 and be unencodable.
+     - high
+     - The construction also requires rank 1,023 for ``H`` and its parity part, and the model records both.
+     - ``tests/test_model.py`` (rule checks, a failing residue-pattern table, and an encode and syndrome round trip on every vector).
+   * - R7
+     - The decoder's clock gate stops the drain's state reads.
+     - medium
+     - The state read path has its own gate, enabled while decoding or draining.
+     - ``workload`` and ``drain`` (back-to-back decoded sectors). Gate-level runs are open until the first sign-off run.
+   * - R8
+     - Insertion delay of 3.5 ns across a 4 mm strip is not met by the stock tree.
+     - high
+     - A designed tree with four trunk stages and cloned gates, budgeted at 3.38 ns derated (see S4).
+     - Open: the clock tree is not built yet.
+   * - R9
+     - SRAM address and mask pins carry a 0.04 ns transition limit that no sky130hd driver meets. The kit's views set it on 164 pins, not 74 as first counted.
+     - high
+     - The grade script writes run-time copies of the SRAM views with 0.15 ns on those pins, and the address registers sit at the pins. OpenSTA does not take a transition limit on a pin in the SDC, so the limit lives in the run-time Liberty.
+     - The first placement (``runs/``). Sign-off's electrical check is open until the first routed run.
+   * - R10
+     - Two rows of state macros facing a central band leave the decoder core at 71% density.
+     - medium
+     - One row of state macros along the south edge, the decoder core above its middle, and the channel macros at the east end of the north edge.
+     - The first placement's density, congestion and picture in ``runs/``.
+   * - R11
+     - ``LANES`` = 32 cannot meet the throughput requirement.
+     - medium
+     - The plan states that only 64 lanes meets it; 32 stays a legal build.
+     - ``workload`` (``FIGURE sector_cycles`` 562.6 at 64 lanes) and the 32-lane short run of ``scripts/run_bench.sh lanes32``.
+   * - S1
+     - A noisy sector whose last beat arrives during the previous drain, while the array's clock is gated off, is never loaded and leaves uncorrected.
+     - high
+     - The array's clock gate is enabled in every cycle that loads it, as well as while decoding.
+     - ``drain`` (last beats swept from 39 cycles before to 151 cycles after the drain start).
+   * - S2
+     - An AHB access in the first cycle after ``hresetn`` rises is lost while the reset synchronizer still holds the slave, yet completes with OKAY.
+     - high
+     - The address-phase capture and ``hreadyout`` are reset by ``hresetn`` directly, which AMBA releases synchronously to ``hclk``. A transfer captured before the register file leaves reset is held with ``hreadyout`` low and then performed.
+     - ``ahb_reset`` (a write in the first cycle after ``hresetn``, with ``hready`` driven by another slave, read back).
+   * - S3
+     - An asynchronous reset of the sending domain changes the configuration bits within the receiver's capture window.
+     - medium
+     - Each crossing's data registers have no reset and load only while the handshake is idle. Resets clear only requests and flags, and each reset's minimum length covers the receiver seeing the request fall.
+     - ``reset_sweep`` (minimum-length resets, alone and together, at 24 positions of a configuration transfer). A zero-delay run cannot show a capture-window fault, so the structure is also held by sign-off's crossing check.
+   * - S4
+     - Three trunk stages at 0.6 ns a millimetre reach only 3 mm, and the farthest sinks are 3.9 mm from the clock pin.
+     - high
+     - Four trunk stages, with clock gates cloned at the register clusters and driving registers directly (3.05 ns, or 3.38 ns derated).
+     - Open: the clock tree is not built yet.
+   * - S5
+     - The trunk rule and report covered only the first buffer stages, and listed wires by layer only.
+     - medium
+     - Every ``core_clk`` and ``hclk`` net that drives a clock buffer or gate is a trunk net, and the report gives layer, width and spacing of each wire.
+     - Open: the trunk report is not written yet.
