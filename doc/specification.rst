@@ -238,7 +238,7 @@ Memories
 
 Port 0 (read and write) writes and port 1 (read only) reads. The macros give read data after the falling edge, and only a typical-corner timing view exists. Every macro output is therefore captured by a flip-flop placed at the macro before any logic, and every address, mask and write-data pin is driven by a flip-flop at the macro. Timing figures that involve the macros rest on the typical view with a derate, and are estimates.
 
-The address and mask pins of both macros carry a 0.04 ns transition limit in the kit's Liberty, which no sky130hd driver meets. The flow and sign-off read run-time copies of the macro views without that limit, and the SDCs set a transition limit on those pins instead.
+The address and mask pins of both macros (``addr0``, ``addr1`` and ``wmask0``, 164 pins in all) carry a 0.04 ns transition limit in the kit's Liberty, which no sky130hd driver meets. The grade script writes run-time copies of the macro views in which those pins carry 0.15 ns instead, a limit that a ``dfxtp_4`` or ``buf_4`` driving 20 fF meets at the slow corner with margin. The flow and sign-off read those copies. The limit lives in the Liberty copy rather than the SDC, because OpenSTA takes ``set_max_transition`` only on clocks, ports and the design.
 
 Clocks, resets and modes
 ------------------------

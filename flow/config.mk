@@ -1,0 +1,78 @@
+# LDPC decoder flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# Design
+export DESIGN_NAME = ldpc_decoder
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# Run-time kit views
+# The grade script writes these copies with the tightened transition limits and without the
+# SRAM address and mask pin limit, so every stage reads them and never the installed views.
+export KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+export STATE_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+export CHANNEL_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(KIT_DIR)/$(STATE_SRAM)_TT_1p8V_25C.lib $(KIT_DIR)/$(CHANNEL_SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(STATE_SRAM).lef $(KIT_DIR)/$(CHANNEL_SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(STATE_SRAM).gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(CHANNEL_SRAM).gds
+
+# Corners
+# SRAMs have a typical view only, so both corners read it and the SDC derates it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Synthesis
+# An empty adder map, no ABC inside synth and the ABC area script (which maps for delay)
+# give the shallowest logic on sky130hd at this size, at some cost in area.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+# Raise the inferred memory guard above the code table, a 256 x 40 constant table that
+# synthesis maps to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Floorplan
+export TARGET_UTILIZATION = 44
+export TARGET_ASPECT = 3.5
+export CORE_MARGIN = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export STATE_SRAM_PATTERN = u_engine/u_state/*
+export CHANNEL_SRAM_PATTERN = u_c?/*
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+# Buffer ports with buf_4, since the resizer's own choice was a delay cell of 0.5 ns.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export GPL_TIMING_DRIVEN = 1
+# Turn off routability mode, whose congestion estimate counts every tile over an SRAM as overflowed
+# and so inflates cells in rounds that change nothing.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_setup.tcl
+# Repair slews to half the limit, which with the buffers above brought the SRAM address pins
+# within their 0.15 ns.
+export SLEW_MARGIN = 50
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# Routing layers
+# Signals stay on met1 to met4, and met5 carries only the power grid.
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
