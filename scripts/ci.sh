@@ -35,6 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step model make --no-print-directory test-model PYTHON="$PYTHON"
+step kit make --no-print-directory kit PYTHON="$PYTHON"
 step function signoff_step build/ci/function.log signoff/ldpc_decoder.toml \
   --only lock,design,bench,mutants -j "$NUM_CORES" --out build/signoff/function
 step place make --no-print-directory place PYTHON="$PYTHON" NUM_CORES="$NUM_CORES"
