@@ -10,8 +10,9 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
 
 # Run-time kit views
-# The grade script writes these copies with the tightened transition limits and without the
-# SRAM address and mask pin limit, so every stage reads them and never the installed views.
+# The grade script writes these copies with the tightened transition limits, and with 0.15 ns in
+# place of the SRAM address and mask pins' 0.04 ns, so every stage reads them and never the
+# installed views.
 export KIT_DIR ?= $(PROJECT_ROOT)/build/kit
 export STATE_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 export CHANNEL_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -65,8 +66,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_setup.tcl
-# Repair slews to half the limit, which with the buffers above brought the SRAM address pins
-# within their 0.15 ns.
+# Repair slews to half the limit, which with the buffers kept out above took the SRAM address
+# pins over their 0.15 ns limit from about a hundred to eight, at a cost of some 8 minutes.
 export SLEW_MARGIN = 50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

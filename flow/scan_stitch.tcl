@@ -68,9 +68,9 @@ foreach {root flops} $domains {
   puts "Scan: [llength $flops] flops on $root"
 }
 
-# Mark the first stage of every synchronizer
-# A first stage takes its data from another clock domain, or from a constant when it
-# synchronizes a reset release. No chain may end on one.
+# Mark the flops that take their data from another clock domain or from a constant
+# These include the first stage of every synchronizer, reset synchronizers too, and no chain
+# may end on one.
 set first_stages [dict create]
 foreach {root flops} $domains {
   foreach inst $flops {
@@ -84,7 +84,7 @@ foreach {root flops} $domains {
     }
   }
 }
-puts "Scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+puts "Scan: [dict size $first_stages] crossing and constant-fed flops kept off the chain ends"
 
 proc location {inst} {
   lassign [$inst getLocation] x y
