@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - SRAM address and mask pins carry a 0.04 ns transition limit that no sky130hd driver meets. The kit's views set it on 164 pins, not 74 as first counted.
      - high
      - The grade script writes run-time copies of the SRAM views with 0.15 ns on those pins, and the address registers sit at the pins. OpenSTA does not take a transition limit on a pin in the SDC, so the limit lives in the run-time Liberty.
-     - The first placement (``runs/``). Sign-off's electrical check is open until the first routed run.
+     - The placements in ``runs/placement.rst``: eight address pins remain at 0.16 ns after placement repair, which is open. Sign-off's electrical check is open until the first routed run.
    * - R10
      - Two rows of state macros facing a central band leave the decoder core at 71% density.
      - medium

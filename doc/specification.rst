@@ -280,7 +280,7 @@ The block is one level, ``ldpc_decoder``, implemented flat with hierarchical syn
 Size
 ~~~~
 
-The eight macros cover 1.713 mm2 (six of 479.78 x 397.5 um and two of 683.1 x 416.54 um). The standard cells were estimated at 0.36 mm2 before synthesis. At the starting utilization of 44%, macros counted, the core is (1.713 + 0.36) / 0.44 = 4.71 mm2, which at 3.5:1 gives a core of about 4,060 um by 1,160 um. The outline is fixed at RTL freeze from the measured cell area.
+The eight macros cover 1.713 mm2 (six of 479.78 x 397.5 um and two of 683.1 x 416.54 um). The standard cells were estimated at 0.36 mm2 before synthesis. At the starting utilization of 44%, macros counted, the core is (1.713 + 0.36) / 0.44 = 4.71 mm2, which at 3.5:1 gives a core of about 4,060 um by 1,160 um. The first synthesis measured 0.393 mm2 of cells, or 0.431 mm2 with their scan twins, so the flow sizes the core at 4,129.88 um by 1,180.48 um (``flow/core_size.tcl``). The outline is fixed at RTL freeze from the measured cell area.
 
 Regions
 ~~~~~~~
