@@ -11,7 +11,10 @@ set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 
 # Split slow leaves, then balance the branches below the trunk
-source $flow_scripts/clock_leaf_split.tcl
+# Local trees (CLOCK_LOCAL_TREES) have leaves of their own size and are not split.
+if {!([info exists ::env(CLOCK_LOCAL_TREES)] && $::env(CLOCK_LOCAL_TREES))} {
+  source $flow_scripts/clock_leaf_split.tcl
+}
 source $flow_scripts/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -101,20 +101,47 @@ for {set column 0} {$column < $columns} {incr column} {
                   [expr {$column < $columns / 2 ? $west_half : $east_half}]]
 }
 
+# With local trees, split each group into parts of at most CLOCK_GROUP_SINKS sinks
+# Each part gets a driver of its own, labelled by its column and part, so that no local tree
+# grows past two or three levels.
+set local_trees [expr {[info exists ::env(CLOCK_LOCAL_TREES)] && $::env(CLOCK_LOCAL_TREES)}]
+if {$local_trees} {
+  source [file dirname [info script]]/clock_local_tree.tcl
+  set parted [dict create]
+  foreach key [dict keys $groups] {
+    lassign $key name column
+    set items {}
+    foreach sink [dict get $groups $key] {
+      lassign [$sink getAvgXY] found x y
+      lappend items [list $x $y $sink]
+    }
+    set part 0
+    foreach items [local_bisect $items $::env(CLOCK_GROUP_SINKS)] {
+      dict set parted [list $name ${column}_$part $column] [lmap item $items {lindex $item 2}]
+      incr part
+    }
+  }
+  set groups $parted
+}
+
 # Place a driver for each group at its sinks' centre on its column's tap
 # The largest column of each gate keeps the gate itself, and the others get clones of it.
 set ::clock_branch_nets {}
 set gate_home [dict create]
 foreach key [dict keys $groups] {
-  lassign $key name column
+  lassign $key name label
   set count [llength [dict get $groups $key]]
   if {$name ne "ungated" && (![dict exists $gate_home $name] || \
         $count > [lindex [dict get $gate_home $name] 1])} {
-    dict set gate_home $name [list $column $count]
+    dict set gate_home $name [list $label $count]
   }
 }
 foreach key [lsort [dict keys $groups]] {
   lassign $key name column
+  set label $column
+  if {[llength $key] == 3} {
+    lassign $key name label column
+  }
   set sinks [dict get $groups $key]
   set xs 0.0
   set ys 0.0
@@ -127,24 +154,24 @@ foreach key [lsort [dict keys $groups]] {
   set y [expr {$ys / [llength $sinks] / $units}]
   set tap [lindex $taps $column]
   if {$name eq "ungated"} {
-    set branch [trunk_buffer clock_branch_$column $x $y $tap]
+    set branch [trunk_buffer clock_branch_$label $x $y $tap]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $branch
     }
   } else {
     set gate [$block findInst $name]
-    if {[lindex [dict get $gate_home $name] 0] == $column} {
+    if {[lindex [dict get $gate_home $name] 0] eq $label} {
       [$gate findITerm CLK] connect $tap
       $gate setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
       set branch [[$gate findITerm GCLK] getNet]
     } else {
-      set clone [clock_cell [$gate getMaster] ${name}_$column $x $y]
+      set clone [clock_cell [$gate getMaster] ${name}_$label $x $y]
       foreach pin {GATE SCE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$clone findITerm CLK] connect $tap
-      set branch [clock_net [[[$gate findITerm GCLK] getNet] getName]_$column]
+      set branch [clock_net [[[$gate findITerm GCLK] getNet] getName]_$label]
       [$clone findITerm GCLK] connect $branch
       foreach sink $sinks {
         $sink disconnect
@@ -157,5 +184,13 @@ foreach key [lsort [dict keys $groups]] {
 }
 
 # Build the local trees below the branches, and the bus clock's tree
-global_connect
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_branch_nets hclk}"
+if {$local_trees} {
+  foreach name $::clock_branch_nets {
+    local_tree $name
+  }
+  global_connect
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {hclk}"
+} else {
+  global_connect
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_branch_nets hclk}"
+}

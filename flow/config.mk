@@ -91,6 +91,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_setup.tcl
+# Local trees by bisection in place of the tree builder's below each branch driver
+# (flow/clock_local_tree.tcl). Off in the sign-off build until a routed run has judged them. With
+# the settings below they took insertion delay from 6.844 to 6.466 ns and skew from 0.944 to
+# 0.563 ns at the slow corner, left no register clock pin over 150 ps at the typical corner
+# (cts-8), and routed globally without overflow (grt-11, runs/clock_tree.rst).
+export CLOCK_LOCAL_TREES ?= 0
+export CLOCK_GROUP_SINKS ?= 200
+export CLOCK_LEAF_SINKS ?= 12
+export CLOCK_LEAF_SPAN ?= 60
+export CLOCK_UPPER_FANOUT ?= 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_done.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -106,13 +116,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -allow_congestion
 
 # Detailed route
-# The router takes its stock limit of 64 iterations. On the rebuild's global route, the first
-# three iterations left 136,630, 110,553 and 104,171 violations, most of them met1 shorts, and
-# the later ones 34,596, 14,796, 8,137, 5,054, 3,917 and 2,932 (route-5, nine iterations in 86
-# minutes on six threads). The count falls steadily from the fourth iteration on, but whether it
-# reaches zero was not measured. The rebuild of the second pass (route-4) stopped after two
-# iterations. Antenna repair after detailed routing takes two rounds at most, each a pass of the
-# router.
+# The router stops after ten iterations (0 to 9), so that make signoff ends within a working
+# session. On the rebuild's global route its counts were 136,630, 110,553, 104,171, 34,596,
+# 14,796, 8,137, 5,054, 3,917, 2,932 and 2,405, and the later iterations took 6 to 9 minutes each
+# on twelve threads while the count fell by a fifth an iteration (route-5 and route-6,
+# runs/routing.rst). With violations left, antenna repair after detailed routing and the ECO
+# (flow/eco.tcl) are skipped, and sign-off lists what remains.
+export DETAILED_ROUTE_END_ITERATION = 9
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ECO after detailed routing (flow/eco.tcl)

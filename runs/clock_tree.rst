@@ -93,3 +93,88 @@ The rebuild's tree (``cts-6``, on ``place-7`` at a density of 0.30), with placem
    all           hclk insertion 1.752 / 0.968 ns, skew 0.055 / 0.031 ns (slow / typical)
 
 The 24 tree pins over 0.5 ns at the slow corner are the inputs of leaf buffers whose parent net took the split copies as new loads. On the ``cts-5`` probe, the split read such a net's slowest pin at 0.26 ns in the flow's session, and the report, which reads the written database afresh, at 0.60 ns. That difference is not explained yet, so the split's limit on the nets above the leaves does not hold in the report.
+
+Third pass: local trees by bisection
+------------------------------------
+
+The rebuild's tree spends about 3.2 ns from the pin to the taps and another 3.3 to 3.6 ns below them. Below a tap, each branch had the tree builder's local tree, up to six levels of ``clkbuf_16`` for a branch of about 1,000 sinks, and the branches with fewer levels then got delay stages to match the deepest one. On ``cts-6``'s database the deepest branch before balancing was the output stage's gate in column 3 (988 sinks), at 6.917 ns, while most branches stood between 4.6 and 5.9 ns, so every other branch was delayed to it.
+
+``flow/clock_local_tree.tcl`` builds the local trees itself, when ``CLOCK_LOCAL_TREES = 1``:
+
+* Each gate's or the ungated registers' sinks in a column are first split into parts of at most ``CLOCK_GROUP_SINKS`` (200) sinks, and each part gets its own driver on the column's tap: a copy of the clock gate, or a ``clkbuf_16``.
+* Below each driver, the sinks are halved along the wider side of their bounding box until each leaf holds at most ``CLOCK_LEAF_SINKS`` sinks within ``CLOCK_LEAF_SPAN`` um of width and height together, and a ``clkbuf_16`` at the centre of each leaf drives it. The leaves are grouped the same way, at most ``CLOCK_UPPER_FANOUT`` (8) to a buffer, and a clock gate drives one ``clkbuf_16`` at the centre of its loads.
+* The leaf split of the second pass is not used on these trees, and the branch balancing is unchanged.
+
+The option is off in the sign-off build (``flow/config.mk``) until a routed run has judged it. The figures below are ``scripts/clock_tree_report.tcl`` in function mode with placement parasitics, on ``place-7``'s database (``cts-6``'s), with the typical corner's register clock pins counted against sign-off's 150 ps. Rows marked "tree only" ran the tree stage without the scan enable tree and without timing repair, which change no clock net; ``cts-7`` and ``cts-8`` ran the whole stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Insertion, ss (ns)
+     - Skew, ss (ns)
+     - Tree pins over 0.5 ns, ss
+     - Register pins over 150 ps, tt
+   * - ``cts-6``, tree only again
+     - the builder's local trees, leaf split
+     - 6.844
+     - 0.944
+     - 24
+     - 24
+   * - tree only
+     - local trees, leaves of 28, fanout 7, no span
+     - 5.942
+     - 0.434
+     - 17
+     - 1,813
+   * - tree only
+     - leaves of 14, no span
+     - 6.176
+     - 0.663
+     - 0
+     - 298
+   * - ``cts-7``
+     - leaves of 8, no span
+     - 6.406
+     - 0.695
+     - 19 (0 tree only)
+     - 82
+   * - tree only
+     - leaves of 8, span 80 um
+     - 6.659
+     - 0.773
+     - 8
+     - 0
+   * - ``cts-8``
+     - leaves of 12, span 60 um
+     - 6.466
+     - 0.563
+     - 16 (0 tree only)
+     - 0 (worst 72 ps)
+   * - tree only
+     - leaves of 12, span 60 um, fanout 12
+     - 6.536
+     - 0.690
+     - 0
+     - 0
+   * - tree only
+     - leaves of 12, span 60 um, parts of 300
+     - 6.681
+     - 1.015
+     - 0
+     - 0
+   * - tree only
+     - leaves of 12, span 60 um, parts of 140
+     - 7.068
+     - 0.734
+     - 0
+     - 0
+
+Settings not named are those of ``cts-8``'s row, with no span where it says so: parts of 200 sinks, fanout 8. Cutting the branches to 200 sinks and leaving their local trees to the builder, in a probe whose script is not kept, gave 6.815 ns and 1.827 ns of skew, so the builder's depth, not the branch size alone, made the tree slow.
+
+Large leaves give the shortest tree, but their wires leave the register clock pins slow at the typical corner; leaves limited in count and in span meet that limit at every register, at the cost of a level. ``cts-8`` (``CLOCK_LOCAL_TREES=1``, with the leaf settings that are now the defaults) is the best of these: 0.38 ns less insertion delay and 0.38 ns less skew than ``cts-6``, skew within the 0.6 ns budget, and no register clock pin over 150 ps. After its repair the flow read +0.07 ns of setup and +0.05 ns of hold (``cts-6``: -0.01 and +0.05). It has 10,673 tree pins against 8,628. Its 16 tree pins over 0.5 ns (worst 0.586 ns) are the inputs of the eight buffers below two branch drivers in column 2, whose loads the legalization after repair moved apart; the same tree before repair had none. A fanout or span limit on the levels above the leaves is the next step there.
+
+The insertion delay stays far over the 3.5 ns budget. Each ``clkbuf_16`` stage takes 0.4 to 0.7 ns at the slow corner with the derate, the trunk needs five stages to cover the 3.6 mm from the pin on the west edge to the farthest tap, and below the taps a branch needs a gate, a root and two levels to keep its leaves small. At the typical corner ``cts-8`` reads 3.55 ns. Paired ``clkbuf_16`` on the trunk stages, which the architecture's budget assumes, took about 0.5 ns off in a probe whose script is not kept; they are not in the flow, since each paired net is a net with two drivers, which sign-off's structure check fails unless it is listed, and which the project's clock report walks once for each driver.
+
+``grt-11`` ran the global-route stage on ``cts-8``'s database: no overflow, 6.60 m of wire (the rebuild's route-4 global route: 6.57 m), the trunk rule on 547 nets (427), and the flow's setup repair ended at -0.125 ns (-0.099 ns). The local trees are therefore routable at the global router's estimate; detailed routing and sign-off of them are still to run.
