@@ -124,3 +124,20 @@ On ``route-4``'s database after two iterations, its extraction read -1.72 ns of 
    minutes          14       13       13      17       8      5      4      3      5
 
 So the count keeps falling once the router's later iterations widen their search, at about a quarter an iteration by the last ones; whether it reaches zero within the router's 64 iterations was not measured. The first pass judged the route from its first two iterations, which drop little. The flow now leaves the router its stock limit of 64 iterations, with antenna repair after it, and the ECO then runs on the converged route. That full rebuild was not run in this pass.
+
+Third pass: the router's pace
+-----------------------------
+
+``route-6`` was ``make signoff NUM_CORES=12`` in a fresh clone of commit 9fad375, which left the router its stock 64 iterations. Synthesis to the end of global routing took 58 minutes, and global routing had no overflow. The router's counts equalled ``route-5``'s iteration for iteration (the same global route, at twelve threads in place of six), and then went on:
+
+.. code-block:: text
+
+   iteration        0        1        2       3       4      5      6      7      8      9
+   violations  136,630  110,553  104,171  34,596  14,796  8,137  5,054  3,917  2,932  2,405
+   minutes          8        8        8      15       7      5      4      4      6      9
+
+At a fifth fewer violations an iteration and 6 to 9 minutes an iteration, the route would have needed some twenty more iterations and about three more hours to come near zero, before antenna repair, the ECO and sign-off. The run was stopped by hand in its eleventh iteration, so that a complete ``make signoff`` could end within the session, and the flow now stops the router after ten iterations (commit 5388456), with antenna repair after routing and the ECO skipped while violations remain. Twelve threads took the first three iterations in 8 minutes each against 13 to 14 on six threads, but the later ones about as long as six threads did, so more threads do not shorten the route much.
+
+The count stays high because the decoder core packs met1: at global route, met1 carries 41% of its capacity and met4 9% (``route-6``'s global-route report). Moving horizontal wiring from met1 to met3 at global route, rather than more iterations, is the next thing to try.
+
+A probe of that (``grt-12``, on ``route-6``'s tree database, three threads) set the met1 adjustment to 0.35 in place of 0.2 and left the others. The global router's first estimate had 156 overflowed gcells (18 on met1, 64 on met2, 62 on met3, 12 on met4), met1 carried 291,100 units of demand against 320,377 and met3 212,976 against 184,209, and total demand rose by 8%. The incremental reroute after the stage's timing repair had not ended after 45 minutes, and the probe was stopped there. A smaller step on met1, or relief in the decoder core only, is still to try.

@@ -258,5 +258,50 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 16,701
      - 2,314,260
      - ``signoff.rst``
+   * - cts-7
+     - probe: local clock trees, leaves of 8 (``CLOCK_LOCAL_TREES=1``), on place-7
+     - -0.01 (flow)
+     - -
+     - 0.05 (flow)
+     - -
+     - not run
+     - -
+     - ``clock_tree.rst``
+   * - cts-8
+     - probe: local clock trees, leaves of 12 within 60 um, on place-7
+     - 0.07 (flow)
+     - 0
+     - 0.05 (flow)
+     - -
+     - not run
+     - -
+     - ``clock_tree.rst``
+   * - grt-11
+     - probe: global route of cts-8
+     - -0.125 (flow)
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - ``clock_tree.rst``
+   * - route-6
+     - ``make signoff`` from a clean checkout of 9fad375 (stock 64 router iterations), stopped by hand in the router's eleventh iteration
+     - -
+     - -
+     - -
+     - 0
+     - 2,405 router
+     - -
+     - ``routing.rst``
+   * - grt-12
+     - probe: met1 adjustment 0.35 on route-6's tree, stopped in the incremental reroute after repair
+     - -
+     - -
+     - -
+     - 156 (first estimate)
+     - not run
+     - -
+     - ``routing.rst``
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
