@@ -46,17 +46,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The decoder's clock gate stops the drain's state reads.
      - medium
      - The state read path has its own gate, enabled while decoding or draining.
-     - ``workload`` and ``drain`` (back-to-back decoded sectors), on the RTL and, through sign-off's gate-level runs, on the final netlist with its gate copies (``signoff-1``, ``signoff-3``).
+     - ``workload`` and ``drain`` (back-to-back decoded sectors), on the RTL and, through sign-off's gate-level runs, on the final netlist with its gate copies (``signoff-1``, ``signoff-3``, ``signoff-5``).
    * - R8
      - Insertion delay of 3.5 ns across a 4 mm strip is not met by the stock tree.
      - high
      - A designed tree with four trunk stages and cloned gates, budgeted at 3.38 ns derated (see S4).
-     - ``scripts/clock_tree_report.tcl`` on the first tree and on the routed databases (``runs/clock_tree.rst``, ``cts-1`` to ``cts-6``, ``signoff-1`` and ``signoff-3``). The designed tree is built, but it misses the budget at the slow corner (6.9 ns against 3.5 ns, skew 1.0 ns against 0.6 ns on ``signoff-3``), which is open in ``signoff/pending``.
+     - ``scripts/clock_tree_report.tcl`` on the first tree and on the routed databases (``runs/clock_tree.rst``, ``cts-1`` to ``cts-8``, ``signoff-1``, ``signoff-3`` and ``signoff-5``). The designed tree is built, but it misses the budget at the slow corner (6.95 ns against 3.5 ns, skew 1.0 ns against 0.6 ns on ``signoff-5``; local trees, an option not yet routed, reach 6.47 ns and 0.56 ns on ``cts-8``), which is open in ``signoff/pending``.
    * - R9
      - SRAM address and mask pins carry a 0.04 ns transition limit that no sky130hd driver meets. The kit's views set it on 164 pins, not 74 as first counted.
      - high
      - The grade script writes run-time copies of the SRAM views with 0.15 ns on those pins, and the address registers sit at the pins. OpenSTA does not take a transition limit on a pin in the SDC, so the limit lives in the run-time Liberty.
-     - The placements in ``runs/placement.rst`` and sign-off's electrical check on the routed databases (``signoff-1``, ``signoff-3``), which reads the 0.15 ns limit from the run-time views.
+     - The placements in ``runs/placement.rst`` and sign-off's electrical check on the routed databases (``signoff-1``, ``signoff-3``, ``signoff-5``), which reads the 0.15 ns limit from the run-time views.
    * - R10
      - Two rows of state macros facing a central band leave the decoder core at 71% density.
      - medium
@@ -91,4 +91,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The trunk rule and report covered only the first buffer stages, and listed wires by layer only.
      - medium
      - Every ``core_clk`` and ``hclk`` net that drives a clock buffer or gate is a trunk net, and the report gives layer, width and spacing of each wire.
-     - ``scripts/trunk_report.py`` on the routed databases (``signoff-1``, ``signoff-3``), which lists trunk wire by layer, width and spacing and fails on any wire outside the rule beyond pin access. It was seen to fail on a database whose trunk nets had neither the rule nor wiring.
+     - ``scripts/trunk_report.py`` on the routed databases (``signoff-1``, ``signoff-3``, ``signoff-5``), which lists trunk wire by layer, width and spacing and fails on any wire outside the rule beyond pin access. It was seen to fail on a database whose trunk nets had neither the rule nor wiring.

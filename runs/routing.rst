@@ -141,3 +141,5 @@ At a fifth fewer violations an iteration and 6 to 9 minutes an iteration, the ro
 The count stays high because the decoder core packs met1: at global route, met1 carries 41% of its capacity and met4 9% (``route-6``'s global-route report). Moving horizontal wiring from met1 to met3 at global route, rather than more iterations, is the next thing to try.
 
 A probe of that (``grt-12``, on ``route-6``'s tree database, three threads) set the met1 adjustment to 0.35 in place of 0.2 and left the others. The global router's first estimate had 156 overflowed gcells (18 on met1, 64 on met2, 62 on met3, 12 on met4), met1 carried 291,100 units of demand against 320,377 and met3 212,976 against 184,209, and total demand rose by 8%. The incremental reroute after the stage's timing repair had not ended after 45 minutes, and the probe was stopped there. A smaller step on met1, or relief in the decoder core only, is still to try.
+
+``route-7`` is the route of the uninterrupted ``make signoff`` of commit 5388456 (``runs/signoff.rst``, third pass). Its global route and its router counts equal ``route-6``'s, and the router stopped after iteration 9 with 2,405 violations. Sign-off's router check on it counts 2,230 violations, 1,454 of them met1 shorts, and 648 shorts, against 34,106 and 39,816 on ``route-4``; the kit's deck counts 404 markers against 16,701, and LVS 139 shorts against 1,733. All 2,230 of the router check's markers lie in the decoder core, between x = 1,195 and 2,684 um. Antenna repair after routing and the ECO did not run, since violations remain.

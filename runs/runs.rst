@@ -303,5 +303,23 @@ Every flow run that decided something, with its slow-corner figures in function 
      - not run
      - -
      - ``routing.rst``
+   * - route-7
+     - ``make signoff`` from a clean checkout of 5388456, uninterrupted: the rebuild's placement and tree, global route without overflow, ten router iterations, no ECO
+     - -1.803 (sign-off)
+     - -1.99 (sign-off)
+     - 0.058 (sign-off, ff)
+     - 0
+     - 2,405 router, 404 deck
+     - 2,314,260
+     - ``routing.rst``
+   * - signoff-5
+     - ``make signoff``'s own sign-off run on route-7: SIGNOFF OPEN, 21 passed, 8 open, every miss listed
+     - -1.803
+     - -1.99
+     - 0.058
+     - -
+     - 404
+     - 2,314,260
+     - ``signoff.rst``
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

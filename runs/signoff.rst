@@ -139,3 +139,43 @@ The setup miss is the clock-gating check of the output stage's gate copy in colu
 Other figures of ``signoff-3``: DRC 16,701 markers in 14 rules (m1.2 11,028, m2.2 2,186, m3.2 2,184, m1.7 1,030); LVS 1,733 shorts and every pin matched; sign-off's router check 34,106 violations and 39,816 shorts; 229 antenna nets; IR drop 0.48% (8.65 mV) on VDD and 0.47% on VSS; power of the workload 125.7 mW; 85 register clock pins over 150 ps at tt; 141 slew pins at ss, led by the gate copy's enable at 2.22 ns; 5 capacitance pins, all SRAM ``dout1``; cell area 600,908 um2; die 4,140.0 x 1,191.36 um, 48.5% utilization; 77,016 placed cells. The project's layout checks on the same database: clock report FAIL at ss (insertion 6.936 ns, skew 1.011 ns, 47 tree pins over 0.5 ns) and at tt (insertion 3.655 ns), PASS at ff; trunk report FAIL (807 met1 and met2 wires beyond pin access; 54,584 um on met3 and 38,294 um on met4, all at 0.6 um). ``runs/clock_report.txt`` and ``runs/trunk_report.txt`` hold their output.
 
 The rest of ``make signoff`` ran the project's layout checks on the same database: the clock report and the trunk report fail as listed above, ``scripts/scan_shift.py`` gave ``SCAN PASS: 8 of 8 chains shift, 5997 flops`` in 126 s on the final netlist, and the four-state run passed. The command then exited with an error, as it does while any check fails. The four invocations took 62 minutes of wall time for the last one, from detailed routing to the end.
+
+Third pass: one uninterrupted rebuild
+-------------------------------------
+
+``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` ran once, uninterrupted, in a fresh clone of commit 5388456 with ``build/`` empty, from 12:08 to 14:52: synthesis to the clock tree 35 minutes, global routing 12, detailed routing 70 (ten iterations, 2,405 violations left, ``route-7``), fill and the merged GDS 3, ``signoff run`` 32 and the layout checks 12. A first attempt on commit 9fad375, which left the router its stock 64 iterations, was stopped by hand in the router's eleventh iteration (``route-6``, ``routing.rst``).
+
+``signoff-5`` is that command's own ``signoff run signoff/ldpc_decoder.toml -j 12``. It ended with ``SIGNOFF OPEN ldpc_decoder (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, record``: every failing item was under a row of ``signoff/pending`` as committed, and no row was left without a failing item (``runs/signoff_verdict.txt``). ``route-7`` kept ``route-4``'s placement, tree and global route (the same counts for the router's first iterations), so its timing and clock figures differ from ``signoff-3``'s only through the longer routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, ss 1.60 V 100 C
+     - -1.803 (4 endpoints, TNS -1.99)
+     - 0.096
+   * - func, tt 1.80 V 25 C
+     - 3.516
+     - 0.106
+   * - func, ff 1.95 V -40 C
+     - 4.476
+     - 0.058
+   * - shift, ss
+     - 2.676
+     - 0.096
+   * - shift, tt
+     - 7.379
+     - 0.153
+   * - shift, ff
+     - 9.161
+     - 0.073
+
+The setup miss is still the clock-gating check of the output stage's gate copy in column 0 (``runs/worst_setup.txt``): the two enable nets of 2.7 and 3.4 mm load their ``clkbuf_16`` drivers with 0.65 and 0.71 pF, the ``buf_16`` after the first takes 1.96 ns and the ``nor4_4`` after the second 2.15 ns, both from the slew at the far end of the wire. The other three endpoints miss by 0.02 to 0.14 ns: two output-stage status registers (``failed[30]`` and ``failed[31]``) from the same start point, and one syndrome-array register from the decode control (``unsatisfied[63]``, -0.025 ns).
+
+Other figures of ``signoff-5``: sign-off's router check 2,230 violations (1,454 met1 shorts, 363 met1 spacing, 268 met2 shorts, 131 met2 spacing) and 648 shorts; DRC 404 markers in 7 rules (m1.2 275, m2.2 94, m1.7 26, m1.1 3, m2.7 3, m3.2 2, ct.2 1); LVS 139 shorts, every pin matched; 296 antenna nets (repair after routing is skipped while violations remain); IR drop 0.48% (8.65 mV) on VDD and 0.47% (8.39 mV) on VSS, both at a state memory; power of the workload 125.7 mW (60.1 mW in the SRAMs, 22.5 mW in the clock tree); 159 slew pins at ss, led by the gate copy's enable at 2.311 ns, and 4 capacitance pins, all SRAM ``dout1``; 85 register clock pins over 150 ps at tt, worst 364 ps; ``core_clk`` port skew 0.554 ns; cell area 600,908 um2; die 4,140.0 x 1,191.36 um, 48.5% utilization; 77,016 placed cells; 5.45 m of wire (2.24 m on met1, 1.64 on met2, 1.32 on met3, 0.25 on met4).
+
+The layout checks on the same database: the clock report fails at ss (insertion 6.950 ns, skew 1.015 ns, 49 tree pins over 0.5 ns) and at tt (insertion 3.663 ns), and passes at ff; the trunk report fails with 1,046 met1 and met2 trunk wires beyond pin access, all met3 and met4 trunk wire at 0.6 um (53,397 um and 37,389 um); ``scripts/scan_shift.py`` gave ``SCAN PASS: 8 of 8 chains shift, 5997 flops, 133 s``; the four-state run passed. ``runs/clock_report.txt`` and ``runs/trunk_report.txt`` hold their output. ``make signoff`` then exited with an error, as it does while a layout check fails.
+
+The record check compared the figures with ``runs/signoff.csv`` of ``signoff-1`` and listed five as moved. After this run the record rows left ``signoff/pending``, and the figures were recorded again (below).
