@@ -321,5 +321,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 404
      - 2,314,260
      - ``signoff.rst``
+   * - signoff-6
+     - sign-off again on route-7 with ``--record``, the record rows removed from the pending list: SIGNOFF OPEN, 21 passed, 7 open, record written
+     - -1.803
+     - -1.99
+     - 0.058
+     - -
+     - 404
+     - 2,314,260
+     - ``signoff.rst``
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

@@ -178,4 +178,6 @@ Other figures of ``signoff-5``: sign-off's router check 2,230 violations (1,454 
 
 The layout checks on the same database: the clock report fails at ss (insertion 6.950 ns, skew 1.015 ns, 49 tree pins over 0.5 ns) and at tt (insertion 3.663 ns), and passes at ff; the trunk report fails with 1,046 met1 and met2 trunk wires beyond pin access, all met3 and met4 trunk wire at 0.6 um (53,397 um and 37,389 um); ``scripts/scan_shift.py`` gave ``SCAN PASS: 8 of 8 chains shift, 5997 flops, 133 s``; the four-state run passed. ``runs/clock_report.txt`` and ``runs/trunk_report.txt`` hold their output. ``make signoff`` then exited with an error, as it does while a layout check fails.
 
-The record check compared the figures with ``runs/signoff.csv`` of ``signoff-1`` and listed five as moved. After this run the record rows left ``signoff/pending``, and the figures were recorded again (below).
+The record check compared the figures with ``runs/signoff.csv`` of ``signoff-1`` and found five moved: setup slack, cell area, wire length, power and excepted endpoints, each listed. After this run the record rows left ``signoff/pending``, and the figures were recorded again (below).
+
+``signoff-6`` is ``signoff run signoff/ldpc_decoder.toml -j 12 --record --out build/signoff/record`` in the same clone, on the same database, after the clone took commit f869e01, which changed only ``signoff/pending`` and documents: the rows carry ``signoff-5``'s figures, and the five record rows are gone. It ended with ``SIGNOFF OPEN ldpc_decoder (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record``, with the same figures as ``signoff-5``, and wrote its 17 record figures to ``runs/signoff.csv``, which ``signoff run --record`` generates and which is committed as it wrote it. The record check now compares later runs with ``route-7``'s figures: setup -1.80245 ns, hold 0.057771 ns, cell area 600,908 um2, 5.4522 m of wire, 125.704 mW, 29,698 timed and 1,554 excepted endpoints.
