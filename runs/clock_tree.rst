@@ -178,3 +178,5 @@ Large leaves give the shortest tree, but their wires leave the register clock pi
 The insertion delay stays far over the 3.5 ns budget. Each ``clkbuf_16`` stage takes 0.4 to 0.7 ns at the slow corner with the derate, the trunk needs five stages to cover the 3.6 mm from the pin on the west edge to the farthest tap, and below the taps a branch needs a gate, a root and two levels to keep its leaves small. At the typical corner ``cts-8`` reads 3.55 ns. Paired ``clkbuf_16`` on the trunk stages, which the architecture's budget assumes, took about 0.5 ns off in a probe whose script is not kept; they are not in the flow, since each paired net is a net with two drivers, which sign-off's structure check fails unless it is listed, and which the project's clock report walks once for each driver.
 
 ``grt-11`` ran the global-route stage on ``cts-8``'s database: no overflow, 6.60 m of wire (the rebuild's route-4 global route: 6.57 m), the trunk rule on 547 nets (427), and the flow's setup repair ended at -0.125 ns (-0.099 ns). The local trees are therefore routable at the global router's estimate; detailed routing and sign-off of them are still to run.
+
+``route-8`` is a detailed-route probe of ``grt-11`` on three threads. Its first three iterations left 141,256, 110,945 and 107,570 violations, against 136,630, 110,553 and 104,171 on the builder's trees (``route-6``); it was stopped there, so the local trees' route, its extraction and sign-off are still to run.

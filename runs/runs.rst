@@ -330,5 +330,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 404
      - 2,314,260
      - ``signoff.rst``
+   * - route-8
+     - probe: three router iterations on grt-11 (local clock trees), three threads, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 107,570 router
+     - -
+     - ``clock_tree.rst``
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
