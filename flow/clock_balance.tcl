@@ -9,7 +9,7 @@ proc branch_latency {net} {
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {__clk(buf|inv)} [get_property $cell ref_name]]} {
+      if {[regexp {__(clk)?(buf|inv)_} [get_property $cell ref_name]]} {
         set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         if {[llength $next] > 0} {
           lappend pending $next
@@ -58,33 +58,36 @@ proc delay_ahead {iterm prefix fraction} {
   [$inst findITerm X] connect $output
 }
 
-# Delay the early branches
+# Delay the early branches of each clock
 # The local trees differ in depth with their sink counts, so every branch but the latest gets
 # clkbuf_8 stages ahead of its driver, about 0.25 ns each at the slow corner. The target is the
 # latest branch of the first round. Taking the latest of each round instead chased the stages of
-# the round before, and raised the insertion delay by 0.27 ns in three rounds.
+# the round before, and raised the insertion delay by 0.27 ns in three rounds. The core clock
+# comes last, so that its target serves the SRAM pins below.
 set stage_ns 0.25
-set target ""
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set latency [dict create]
-  foreach name $::clock_branch_nets {
-    dict set latency $name [branch_latency [get_nets $name]]
-  }
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $latency]]
-  }
-  set added 0
-  foreach name $::clock_branch_nets {
-    set stages [expr {int(([dict get $latency $name] - $target) / -$stage_ns + 0.3)}]
-    puts [format "Clock balance round %d: %s at %.3f ns, %d stages" $round $name \
-            [dict get $latency $name] $stages]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      delay_stage $name [expr {1.0 / ($stages + 1 - $stage)}]
-      incr added
+foreach branch_nets [list $::bus_branch_nets $::clock_branch_nets] {
+  set target ""
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set latency [dict create]
+    foreach name $branch_nets {
+      dict set latency $name [branch_latency [get_nets $name]]
     }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $latency]]
+    }
+    set added 0
+    foreach name $branch_nets {
+      set stages [expr {int(([dict get $latency $name] - $target) / -$stage_ns + 0.3)}]
+      puts [format "Clock balance round %d: %s at %.3f ns, %d stages" $round $name \
+              [dict get $latency $name] $stages]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        delay_stage $name [expr {1.0 / ($stages + 1 - $stage)}]
+        incr added
+      }
+    }
+    if {$added == 0} break
   }
-  if {$added == 0} break
 }
 
 # Delay the SRAM clock pins to the registers' arrival

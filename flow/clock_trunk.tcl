@@ -231,14 +231,79 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "Clock branch %s: %d sinks in region %d" [$branch getName] [llength $sinks] $region]
 }
 
-# Build the local trees below the branches, and the bus clock's tree
+# Build the bus clock's spine from its pin, with a branch in every column that holds its sinks
+# The front end's registers lie by the pin and the status copies and read data registers about
+# 3 mm east. The tree builder's root at their centre took the port net 1.8 mm east and the front
+# end's branch back again, 1.05 ns after the mean of the port registers at ss (route-11). The
+# spine runs 20 um north of the core clock's, and its branches are balanced after the tree.
+set bus_net [[$block findBTerm hclk] getNet]
+set bus_groups [dict create]
+foreach iterm [$bus_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend bus_groups [column_of $iterm] $iterm
+  }
+}
+foreach iterm [$bus_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+  }
+}
+set pin_box [[$block findBTerm hclk] getBBox]
+set bus_pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+set bus_spine_y [expr {$tap_y + 20.0}]
+set bus_root_net [clock_net bus_clock_root_net]
+set bus_root [clock_cell $inverter_master bus_clock_root [expr {$core_west + 2.0}] $bus_pin_y]
+[$bus_root findITerm A] connect $bus_net
+[$bus_root findITerm Y] connect $bus_root_net
+set bus_spine [list [list $core_west $bus_root_net 1]]
+set bus_last_tap [expr {$core_west + ([tcl::mathfunc::max {*}[dict keys $bus_groups]] + 0.5) * $column_width}]
+for {set stage 1} {$core_west + $stage * $spine_pitch + 200.0 < $bus_last_tap} {incr stage} {
+  lassign [lindex $bus_spine end] x net inverted
+  set x [expr {$core_west + $stage * $spine_pitch}]
+  set next [trunk_stage $inverter_master bus_clock_spine_$stage $x $bus_spine_y $net]
+  lappend bus_spine [list $x $next [expr {!$inverted}]]
+}
+
+# Hang a tap on the bus clock's spine above each column's sinks, and a branch driver at them
+set ::bus_branch_nets {}
+foreach column [lsort -integer [dict keys $bus_groups]] {
+  set sinks [dict get $bus_groups $column]
+  set xs 0.0
+  set ys 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set xs [expr {$xs + $sink_x}]
+    set ys [expr {$ys + $sink_y}]
+  }
+  set x [expr {$xs / [llength $sinks] / $units}]
+  set y [expr {$ys / [llength $sinks] / $units}]
+  foreach stage $bus_spine {
+    lassign $stage start net inverted
+    if {$start <= $x} {
+      set feed $net
+      set master [expr {$inverted ? $inverter_master : $buffer_master}]
+    }
+  }
+  set tap [trunk_stage $master bus_clock_tap_$column $x $bus_spine_y $feed]
+  set branch [trunk_buffer bus_clock_branch_$column $x $y $tap]
+  foreach sink $sinks {
+    $sink connect $branch
+  }
+  lappend ::bus_branch_nets [$branch getName]
+  puts [format "Bus clock branch %s: %d sinks in column %d" [$branch getName] [llength $sinks] $column]
+}
+global_connect
+set_dont_touch [get_cells {bus_clock_root bus_clock_spine_* bus_clock_tap_*}]
+
+# Build the local trees below the core clock's branches, and let the tree builder build the bus
+# clock's below its branches
 if {$local_trees} {
   foreach name $::clock_branch_nets {
     local_tree $name
   }
   global_connect
-  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {hclk}"
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::bus_branch_nets}"
 } else {
   global_connect
-  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_branch_nets hclk}"
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_branch_nets $::bus_branch_nets}"
 }
