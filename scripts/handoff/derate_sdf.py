@@ -58,6 +58,10 @@ def scale(line, early, late):
     return TRIPLE.sub(replace, line)
 
 
+def early_in_both(line):
+    return TRIPLE.sub(lambda match: f"({match.group(1)}:{match.group(2)}:{match.group(1)})", line)
+
+
 def unescape_dividers(line, escaped):
     """Unescape the dividers of instance names that the database holds with a plain divider."""
     match = re.match(r"^(\s*\((?:INSTANCE|INTERCONNECT)\s+)([^()]*?)(\s*\(.*|\)\s*)$", line, re.S)
@@ -115,8 +119,10 @@ def main():
                     value = factor(factors, cell, "cell_check", "late")
                     line = scale(line, value, value)
                 elif name in ("HOLD", "REMOVAL"):
+                    # Copy the early value into the max column. Under OCV the SDF reader takes a
+                    # check's max column for both analyses, and the max slews can lower a hold time.
                     value = factor(factors, cell, "cell_check", "early")
-                    line = scale(line, value, value)
+                    line = scale(early_in_both(line), value, value)
                 counts[name] = counts.get(name, 0) + 1
             elif re.match(r"^\s*\((SETUPHOLD|RECREM|SKEW|NOCHANGE|COND|INCREMENT)\b", line):
                 raise DerateError(f"unsupported SDF entry: {line.strip()}")
