@@ -295,7 +295,7 @@ Timing model
 
 Each corner's model is written by ``write_timing_model`` in an OpenROAD session that holds only that corner, from the routed database, that corner's SPEF and ``constraints/func.sdc``. A session with several corners would give the fast model the slow corner's clock-to-output delays. The constraints are read without their ``set_driving_cell``, which would otherwise add a ``buf_4`` delay to every arc through the clock port. At the top level, the real driver of each port is timed against the model's pin capacitance instead.
 
-``write_timing_model`` sets the constraints' derates aside. To keep them, the session writes the block's delays to an SDF, ``scripts/handoff/derate_sdf.py`` scales each early and late delay by the derates that the constraints set at that corner, and the scaled SDF is read back before the model is written. The session stops if any delay arc is left without a derated delay. The models therefore carry the block's derates: 5% early and late on cells and nets, 6% more late on cells at ss_100C_1v60, and 10% (16% late at ss_100C_1v60) on the SRAMs. Do not derate the model's arcs again at the top level.
+``write_timing_model`` sets the constraints' derates aside. To keep them, the session writes the block's delays to an SDF, ``scripts/handoff/derate_sdf.py`` scales each early and late delay by the derates that the constraints set at that corner, and the scaled SDF is read back before the model is written. The session stops if any delay arc is left without a derated delay. OpenSTA's SDF reader takes a timing check's max column for both analyses, and a hold check's max column, computed with the late slews, can lie below its early one. ``derate_sdf.py`` therefore writes each hold and removal check's early value into both columns. The models therefore carry the block's derates: 5% early and late on cells and nets, 6% more late on cells at ss_100C_1v60, and 10% (16% late at ss_100C_1v60) on the SRAMs. Do not derate the model's arcs again at the top level.
 
 The model has these arcs:
 
@@ -348,15 +348,15 @@ Read-back checks
 
 A model figure may be 10 ps below the block's (rounding) and 150 ps above it. The model is pessimistic for two reasons. The SDF that carries the derates holds one delay per arc and edge, so a cell with arcs of both senses (xor, xnor, a mux select) gets the worse of the two. On the routed database of run ``route-7``, that added 0.11 ns to the setup requirement of ``out_ready`` at ss_100C_1v60 at one ``xor2_1``. The model also lumps an output's wire capacitance with its load, which added up to 0.08 ns there.
 
-On the views of ``route-11``, the GDS, abstract and netlist checks pass. The model check compares 527 figures at each corner. The largest difference from the block is on the setup requirement of ``out_ready``, 0.102 ns at ss_100C_1v60, 0.068 ns at tt_025C_1v80 and 0.054 ns at ff_n40C_1v95. The check passes at ff_n40C_1v95 and fails at the other two corners on a few hold requirements (see Limits of the views), so ``make handoff`` stops with an error.
+On the views of the release database (``handoff-2``, ``runs/signoff.rst``), every check passes. The model check compares 527 figures at each corner. The largest difference from the block is on the setup requirement of ``out_ready``, 0.102 ns at ss_100C_1v60, 0.068 ns at tt_025C_1v80 and 0.054 ns at ff_n40C_1v95, and every hold figure at ss_100C_1v60 agrees within 0.1 ps. Before the hold checks' early values went into both columns of the SDF, the models of the same database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
 
-``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with an arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails.
+``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
 * The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On ``route-11`` that is 1.200 ns at ss_100C_1v60, 0.435 ns at tt_025C_1v80 and 0.282 ns at ff_n40C_1v95, each on an ``hrdata`` output. Check hold on those paths with the netlist and SPEF, or keep that margin.
-* On the routed database of run ``route-11``, the model check fails on a few hold requirements, where the model is below the block by up to 22.5 ps at ss_100C_1v60 (5 figures, on ``hsel``, ``htrans[1]``, ``in_last`` and ``in_valid``) and 13 ps at tt_025C_1v80 (4 figures, on the same ports). On ``route-7`` it failed the same way by up to 25 ps, on ``hready`` and ``out_ready`` as well. The SDF that carries the derates is the likely cause, since it gives an arc of both senses one delay per edge, but this has not been traced path by path. Until it is, add 25 ps to the hold requirements of the six inputs named here.
+* Models written with release 1.0's scripts (commit 8bcc0cf) are up to 22.5 ps optimistic on the hold requirements of ``hsel``, ``htrans[1]``, ``in_last`` and ``in_valid`` at ss_100C_1v60 and tt_025C_1v80. Build the views with commit d10a81c or later.
 * There is no timing model of shift mode. Time scan shift with the netlist, the SPEF and ``ldpc_decoder_shift.sdc``.
 * ``write_timing_model`` writes ``VDD`` and ``VSS`` into the models as input pins without arcs. Leave them unconnected in a timing netlist.
 * Common clock pessimism removal, which the block's own checks apply, is not in the model.

@@ -28,7 +28,7 @@ Hand-off views
    * - ``ldpc_decoder.lef``, abstract with pins, met5 supply pins and obstructions on met1 to met4
      - PASS: read into OpenROAD with the three models, 232 pins, ``VDD`` and ``VSS`` each on 43 met5 straps, obstructions on met1 to met4
    * - ``ldpc_decoder_ss_100C_1v60.lib``, ``ldpc_decoder_tt_025C_1v80.lib``, ``ldpc_decoder_ff_n40C_1v95.lib``, timing models in function mode
-     - Read into OpenROAD and OpenSTA. The model check compares 527 port figures at each corner with the routed block's own timing and passes at ff_n40C_1v95. It fails at ss_100C_1v60 on 5 hold requirements, where the model is up to 22.5 ps below the block against a tolerance of 10 ps, and at tt_025C_1v80 on 4, up to 13 ps
+     - Read into OpenROAD and OpenSTA. The model check compares 527 port figures at each corner with the routed block's own timing. With the release commit's scripts it passes at ff_n40C_1v95 and fails at ss_100C_1v60 on 5 hold requirements, where the model is up to 22.5 ps below the block against a tolerance of 10 ps, and at tt_025C_1v80 on 4, up to 13 ps. With commit d10a81c, which mends the derated SDF's hold checks, it passes at every corner on the same database (``handoff-2``)
    * - ``ldpc_decoder.v`` and ``ldpc_decoder.pg.v``, final netlists without and with supply pins
      - PASS: each links in OpenSTA (52,572 cells without supply pins, 406,505 with them) and reads both boundary constraint files
    * - ``ldpc_decoder_ss_100C_1v60.spef``, ``ldpc_decoder_tt_025C_1v80.spef``, ``ldpc_decoder_ff_n40C_1v95.spef``
@@ -36,7 +36,7 @@ Hand-off views
    * - ``ldpc_decoder_func.sdc`` and ``ldpc_decoder_shift.sdc``, boundary constraints of each mode
      - PASS: each reads cleanly on the final netlist, with 2 clocks and 458 port delays
 
-``make handoff-spoil`` spoils each kind of view once (``tests/cases/handoff_spoils.txt``) and requires its check to fail. On the release views it caught all 5 spoiled views.
+``make handoff-spoil`` spoils each kind of view once (``tests/cases/handoff_spoils.txt``) and requires its check to fail. On the release views it caught all 5 spoiled views, and with commit d10a81c, which adds a model with a lowered hold arc, all 6.
 
 Open items
 ----------
@@ -51,4 +51,4 @@ Each stands in ``signoff/pending`` with its figure, cause and attempts, or in th
 * Clock skew at ss: 0.693 ns on ``core_clk`` and 1.294 ns on ``hclk`` against 0.6 ns, and 0.702 ns on ``hclk`` at tt.
 * Clock-tree slew: 1 ``core_clk`` pin and 22 ``hclk`` pins over 0.5 ns at ss.
 * Trunk wiring: 1,451 met1 and met2 trunk wires beyond pin access, most of them where the spine crosses the decoder core.
-* The timing models' hold requirements at ss and tt, up to 22.5 ps below the block's (see above). Until this is mended, add 25 ps to the hold requirements of ``hsel``, ``htrans[1]``, ``in_last``, ``in_valid``, ``hready`` and ``out_ready`` at the top level, as the integration notes say.
+* The release commit's timing models are up to 22.5 ps optimistic on four hold requirements at ss and tt (see above). Build the views with commit d10a81c or later, whose models pass their check at every corner.

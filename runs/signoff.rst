@@ -279,3 +279,7 @@ Release run
 Its own sign-off run, ``signoff-9``, ended **SIGNOFF OPEN ldpc_decoder (not signed off): 27 passed; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults**. The lock check passed, and routing, DRC, LVS, slack and the record passed now that their stale rows are gone. Every open item stands under a row of ``signoff/pending``: the 2 antenna nets, the ``hclk`` port-register skew of 1.048 ns, and the slew and capacitance pins. The layout checks gave the figures of ``route-11``: the clock report and the trunk report fail, scan shift and the four-state run pass, so ``make signoff`` exits with an error. ``signoff_verdict.txt``, ``worst_setup.txt``, ``clock_report.txt`` and ``trunk_report.txt`` hold the output of this run.
 
 ``make handoff`` on the release database wrote every view and read each back. The GDS, abstract and netlist checks pass, and the timing models fail their check at ss_100C_1v60 on 5 hold figures (up to 22.5 ps below the block) and at tt_025C_1v80 on 4 (up to 13 ps), and pass at ff_n40C_1v95. ``make handoff-spoil`` caught all 5 spoiled views.
+
+The models' hold misses came from the SDF that carries the derates. For ``in_valid`` at ss_100C_1v60, the block and a session that reads the derated SDF agree on the data arrival (5.506 ns), the capture clock's latency (3.920 ns), the uncertainty and the pessimism removal, and differ only in the library hold time of ``u_input/mid_sector``, -0.250 ns in the block and -0.270 ns from the SDF. The SDF holds both, ``(HOLD (posedge D) (posedge CLK) (-0.250030::-0.270057))``, and OpenSTA's SDF reader takes a check's max column for both analyses. At ss, 7,667 of the 40,450 hold checks have a lower max column, by up to 86 ps, and only a few inputs have one as their worst endpoint. Setup agreed within 0.1 ps but for the known ``out_ready`` case. Commit d10a81c writes each hold and removal check's early value into both columns, and adds a spoiled model with a hold arc lowered by 20 ps.
+
+``handoff-2`` is ``make handoff`` and ``make handoff-spoil`` of commit d10a81c on the release database, on two threads (12.5 minutes): every check passes, the model check at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 alike (largest difference the setup requirement of ``out_ready``, 0.102 ns at ss_100C_1v60), and all 6 spoiled views are caught.
