@@ -128,6 +128,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 # (grt-14, runs/routing.rst).
 export ROUTE_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.1 met3 0.05 met4 0.05
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
+# The hook repairs in place of the flow, so that slew repair can go without delay cells
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's
 # edge, where the router counts no vertical track (8 gcells, one track each, at met2 0.1).
@@ -139,7 +141,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The router runs to zero violations, with antenna repair after it. Route-7 stopped it after ten
 # iterations with 2,405 left, on a design with twice the cells in its syndrome units
 # (runs/routing.rst).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ECO after detailed routing (flow/eco.tcl)
 # It reads the routed wires with the kit's extraction rules and via resistances.

@@ -3,13 +3,10 @@
 set flow_scripts [file dirname [info script]]
 source $flow_scripts/padding.tcl
 
-# Keep single-drive buffers and delay cells out of repair
-# With single-drive buffers, slew repair left SRAM address pins far over their limit. With delay
-# cells, this stage's repair_design resized the buffers ahead of 96 SRAM address pins into
-# delay cells (clkdlybuf4s18_1 and the like), which left those pins at up to 0.33 ns against
-# their 0.15 ns limit (route-12). Hold repair here then inserts buffers.
+# Keep single-drive buffers out of repair
+# With them, slew repair left SRAM address pins far over their limit. Delay cells stay available
+# for hold repair.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
 
 # Leave room for pin access on met1
 # The adjustments come from ROUTE_LAYER_ADJUSTMENTS. At met2 0.2, 21 gcells overflowed by one or
