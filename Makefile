@@ -14,7 +14,7 @@ OPENROAD_PYTHON = taskset -c $(FLOW_CPUS) openroad -python -exit -no_splash
 
 .PHONY: all kit code-table vectors test-model bench lanes32 fourstate synth floorplan place global-place \
 	check-placed check-floorplan placed-report congestion-report early cts route final clock-report trunk-report \
-	scan-shift layout-checks function ci signoff clean
+	scan-shift layout-checks function ci signoff clean eco eco-route
 
 all: place
 
@@ -89,6 +89,54 @@ route: kit
 
 final: kit
 	$(FLOW) finish
+
+# Post-route ECO
+# flow/eco.tcl repairs slew and capacitance on the routed database and writes 5_2_route.odb again,
+# so that a later make final or make signoff fills and finishes from it. It is not part of
+# make signoff, since its reroute broke routing and LVS on the release database (eco-2,
+# runs/routing.rst). The router's database is kept as 5_2_route_drt.odb, and the
+# stamp keeps a second run from repeating the ECO on its own output. flow/eco_extract.tcl extracts
+# the wires before and after it in sessions of their own. A try that the router stops with DRT-1010
+# or DRT-1231 names its nets, and the next try removes their wires too.
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/ldpc_decoder/base
+ECO_STAMP = $(FLOW_RESULTS)/5_2_route_eco.stamp
+ECO_RETRY_NETS = $(abspath $(FLOW_RESULTS))/5_2_eco_retry_nets.txt
+
+eco: kit
+	$(FLOW) $(abspath $(FLOW_RESULTS))/5_2_route.odb
+	$(MAKE) --no-print-directory eco-route
+
+eco-route:
+	@if [ $(ECO_STAMP) -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
+	  echo "ECO: 5_2_route.odb is already the ECO's output"; exit 0; \
+	fi; \
+	cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb; \
+	echo "ECO: extracting 5_2_route_drt.odb"; \
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+	  ECO_EXTRACT_ODB=5_2_route_drt.odb > /dev/null || exit 1; \
+	grep '^Extraction of' $(FLOW_LOGS)/5_2_eco_extract.log; \
+	rm -f $(ECO_RETRY_NETS); \
+	for try in 1 2 3; do \
+	  echo "ECO: try $$try, log $(FLOW_LOGS)/5_2_eco_$$try.log"; \
+	  if $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$try \
+	      ECO_RETRY_NETS=$(ECO_RETRY_NETS) > /dev/null; then \
+	    touch $(ECO_STAMP); grep '^ECO' $(FLOW_LOGS)/5_2_eco_$$try.log; \
+	    echo "ECO: extracting 5_2_route.odb"; \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check \
+	      ECO_EXTRACT_ODB=5_2_route.odb > /dev/null || exit 1; \
+	    grep '^Extraction of' $(FLOW_LOGS)/5_2_eco_check.log; exit 0; \
+	  fi; \
+	  count=$$(wc -l < $(ECO_RETRY_NETS) 2> /dev/null || echo 0); \
+	  grep -h -E 'DRT-(1010|1231)' $(FLOW_LOGS)/5_2_eco_$$try.log | \
+	    sed -n -e 's/.* on net \([^ ]*\).*/\1/p' -e 's/.*DRT-1231.* \([^ ]*\/[^ ,.]*\).*/\1/p' \
+	    >> $(ECO_RETRY_NETS); \
+	  sort -u -o $(ECO_RETRY_NETS) $(ECO_RETRY_NETS); \
+	  if [ $$(wc -l < $(ECO_RETRY_NETS)) -le $$count ]; then \
+	    echo "ECO: try $$try failed without new DRT-1010 or DRT-1231 nets"; exit 1; \
+	  fi; \
+	  echo "ECO: try $$try stopped on router errors, $$(wc -l < $(ECO_RETRY_NETS)) nets to clear"; \
+	done; \
+	echo "ECO: no clean try in three"; exit 1
 
 # Project checks of the layout
 # The clock report reads sign-off's extracted parasitics of each corner, so it runs after sign-off.

@@ -143,12 +143,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # (runs/routing.rst).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# ECO after detailed routing (flow/eco.tcl)
+# Connect the supplies of the cells that routing adds, its antenna diodes among them
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ECO after detailed routing (make eco, flow/eco.tcl), not part of make signoff
 # It reads the routed wires with the kit's extraction rules and via resistances.
 export EXTRACTION_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 export CUT_RESISTANCE_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco.tcl
-# The ECO is off. On route-9's clean route it repaired 92 of 108 slew pins, but its setup repair
-# and reroute took the slow corner's setup from -0.82 to -1.40 ns and left 906 met3 min-area
-# markers for sign-off's deck (runs/routing.rst).
-export ROUTE_ECO ?= 0
