@@ -128,8 +128,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 # (grt-14, runs/routing.rst).
 export ROUTE_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.1 met3 0.05 met4 0.05
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
-# The hook repairs in place of the flow, so that slew repair can go without delay cells
-export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's
 # edge, where the router counts no vertical track (8 gcells, one track each, at met2 0.1).
