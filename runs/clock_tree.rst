@@ -407,3 +407,42 @@ Routed: route-11
 ``hclk`` is new to the misses. Most of the register bus, whose status side feeds the output stage, followed the fenced output stage to the east end (``layout.png``), while the ``hclk`` pin and the configuration registers stay at the west edge. The tree builder's sink region for ``hclk`` spans about 3.5 mm of the strip (its log gives 3,624 um of average sink wire), and it placed the root buffer ``clkbuf_0_hclk`` between the two groups at x = 1,800 um, so the port net runs 1.8 mm from the west edge before the first buffer, and the antenna rounds hung ten diodes on it. That net's slew (1.467 ns at ss) delays every ``hclk`` register, and the port registers spread 1.048 ns from their mean at ss against sign-off's 0.75 ns. On ``route-7`` the same tree read 1.646 ns and 0.061 ns at ss with the root near the pin. Holding the register bus at the west end, or giving ``hclk`` a trunk from its pin like ``core_clk``'s, is the next change. Neither has been run.
 
 Three routed trees that differ in structure have now missed 3.5 ns at ss: the ``clkbuf_16`` trunk (``route-7``, 6.950 ns), the ``clkinv_16`` spine (``route-9``, 5.212 ns) and the spine with the output stage fenced (``route-11``, 4.670 ns). The bound is the budget in the specification, which reaches 3.5 ns only with at most three light levels below every gate. The gated branches of the decoder core need 1.4 to 1.7 ns below their gate against about 1.6 ns for three levels (``cts-18``), and the spine and taps take about 1.9 ns to the farthest column.
+
+Sixth pass: a spine for ``hclk``
+--------------------------------
+
+``hclk`` now gets a spine of its own from its pin, 20 um north of ``core_clk``'s, with ``clkinv_16`` stages every 1.2 mm (``flow/clock_trunk.tcl``). Its sinks are grouped by column, each group gets a tap on the spine above its centre and a ``clkbuf_16`` branch driver at its centre, and the tree builder builds the tree below each branch driver. ``flow/clock_balance.tcl`` then balances the branches of each clock against that clock's own latest branch, so ``hclk``'s branches are no longer held to ``core_clk``'s target.
+
+The sinks fall into three groups: 20 front-end and reset registers in column 0 by the pin, 19 in column 2 and 227 (the status copies and the read data registers) in column 3. On the clock-tree database of ``route-13``, the balancing gave the column-0 branch eight ``clkbuf_8`` stages and the column-2 branch two, and a probe script read the ``hclk`` register arrivals at ss with placement parasitics from 3.414 to 3.487 ns (mean 3.459 ns), against 4.161 to 5.567 ns (mean 4.343 ns) on ``route-12``'s tree database. The ``core_clk`` arrivals read the same on both.
+
+``scripts/clock_tree_report.tcl`` on ``signoff-10``'s SPEF (``route-13``), function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion (ns)
+     - core_clk skew (ns)
+     - hclk insertion (ns)
+     - hclk skew (ns)
+     - Tree pins over 0.5 ns
+   * - ss 1.60 V 100 C
+     - 4.896
+     - 0.856
+     - 3.430
+     - 0.233
+     - 3 on core_clk (0.592 at ``clock_spine_2/A``), 1 on hclk (0.584 at ``bus_clock_spine_2/A``)
+   * - tt 1.80 V 25 C
+     - 2.700
+     - 0.581
+     - 1.899
+     - 0.217
+     - none
+   * - ff 1.95 V -40 C
+     - 1.801
+     - 0.379
+     - 1.291
+     - 0.154
+     - none
+
+``hclk`` now meets its insertion and skew targets at every corner, and sign-off's port-register skew for ``hclk`` at ss fell from 1.048 ns to 0.171 ns (``signoff-10``). The one ``hclk`` pin over 0.5 ns is the input of the spine's second inverter, 1.2 mm from the first. ``core_clk``'s tree is the same as ``route-11``'s, but its insertion delay rose by 0.23 ns and its skew by 0.16 ns at ss, and three pins of its spine are now over 0.5 ns. Its latest register is a write data register of a state memory in column 3 (``write_data_pin[31]`` of ``g_half[1].g_field[2]``). The routes of the two spines share the met3 tracks along the middle of the core, and the trunk report counts 1,431 trunk wires on met1 and met2 against 1,451. Whether the second spine took met3 room from the first has not been measured.

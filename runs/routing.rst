@@ -212,3 +212,14 @@ Fifth pass: the output stage fenced
 ``route-10`` and ``route-11`` added the output stage's fence during global placement. The global route of both had no overflow, with met1 at 38.6% of its offer, met2 25.7%, met3 34.8% and met4 5.4%. On ``route-11`` the router converged in nine iterations, from 50,889 violations after the first to zero, in 29 minutes on twelve threads, and two antenna rounds (145 nets, then 5) routed back to zero. ``route-10`` had converged in eight iterations from 50,877 when a restart of the machine stopped it. Sign-off's routing check, the kit's DRC deck and LVS are clean on ``route-11`` (``signoff-8``), and 2 antenna nets remain. The ECO stayed off, so no patch disturbed the route.
 
 ``eco-1`` ran ``flow/eco.tcl`` on ``route-11``'s routed database in an OpenROAD session of its own, to see whether the ECO can clear the slew and capacitance misses without the min-area markers of ``route-9``. With the kit's extraction it read +0.37 ns of setup, -0.01 ns of hold and 153 slew and 7 capacitance misses, repaired 301 cells and marked 634 nets for rerouting. The detailed router then stopped with DRT-1010 on non-orthogonal wires of ``out_data[54]`` and a clock leaf net. Inside the flow's detailed-route stage on ``route-9`` the same script had routed to zero. The probe's session loaded the routed database from disk instead, and the cause of the non-orthogonal wires was not found. The ECO stays off.
+
+Sixth pass: delay cells and the ECO stage
+-----------------------------------------
+
+On ``route-12``, 96 of the 97 SRAM address pins over their 0.15 ns limit at ss were driven by buffers that global routing's ``repair_design`` had resized into delay cells (``clkdlybuf4s18_1``, ``clkdlybuf4s15_1``, ``dlymetal6s2s_1``). A probe script read 12 such pins over the limit on the clock-tree database, all behind ``buf_2``, and 96 on the global-route database, all behind delay cells, with placement parasitics at ss.
+
+``route-13`` restarted from ``route-12``'s placement with the ``hclk`` spine (``clock_tree.rst``, Sixth pass) and with delay cells kept out of the whole global-route stage, on six threads. Global routing had no overflow (met1 38.6% of its offer, met2 25.6%, met3 34.8%, met4 5.6%, 5.17 m of wire). Its repair left -0.032 ns of setup and -0.040 ns of hold at one scan input, and the address pins over the limit fell to 11. The router converged in eight iterations (49,693, 18,265, 17,306, 2,505, 348, 30, 1 and 0 violations) in 54 minutes, and two antenna rounds (144 nets, then 8) routed back to zero. Sign-off (``signoff-10``) found the routing, DRC and LVS clean, 9 slew pins and 8 capacitance pins at ss against 153 and 7, and one setup miss of -3.821 ns at ss, from ``in_data[16]`` to ``u_input/beat_data[16]``. Without delay cells, hold repair had put two ``clkbuf_2`` on that input near the top edge, and the router took their nets from x = 2,767 um east to x = 3,362 um, south to y = 722 um and back, round the channel SRAM below them, so each carried 343 to 393 fF against a limit of 181 fF. Those two nets give most of the remaining slew and capacitance pins.
+
+The flow now keeps delay cells out of this stage's ``repair_design`` only, and releases them for its setup and hold repair (``flow/route_setup.tcl``). A first try of that as the post-route hook's own repair sequence stopped with EST-0104 (inconsistent parasitics) after the flow's antenna repair, so the flow's timing repair is wrapped instead. ``route-14`` runs it from ``route-13``'s clock-tree database.
+
+The ECO became a make target of its own, ``make eco``, which is not part of ``make signoff`` (``flow/eco.tcl``, ``flow/eco_extract.tcl``). ``eco-2`` ran it on the release database on six threads. Its first try extracted the wires in the ECO's own session and stopped with DRT-1010 on the same untouched nets as ``eco-1``. A probe script found the wire encoding of 642 nets changed by an extraction in the same session, and a plain detailed route of the untouched release database, with no extraction before it, met no DRT-1010 in the first half of its first iteration. So extraction rewrites the wires in the database in a form that the router then misreads. Extraction now runs in sessions of its own, before and after the ECO. The second try read 153 slew and 7 capacitance misses, repaired them to 52 and 4 by its own count (116 cells resized and 167 buffers inserted, 18 hold buffers, and 97 buffers in a second slew repair), removed the wires of 788 nets, and routed to zero in 1,150 s (7,606, 3,728, 3,589, 148, 10, 0), then three antenna rounds left 1 net. The router had written 241 clock nets with a non-default rule back with segments missing, ``core_clk``'s port segment among them, so the final report stopped on the SPEF. A probe script copied their old wires back from the router's input, and sign-off then read 41 slew pins at ss (12 on the ``hclk`` port net, 17 SRAM address pins, 9 new antenna diodes of one net), 3 capacitance pins, 1 antenna net and setup at -0.070 ns, but the copied wires shorted with nets routed in the gaps: 17 shorts and 80 spacing markers in the routing check, 53 m3.2 and 1 m1.2 markers in the kit's deck, and 16 LVS shorts. ``flow/eco.tcl`` now removes the wires of every net with a rule as well, so that the router lays them whole, and stops if any net's wire has a dropped segment. That version has not run to the end: ``eco-3`` started it on ``route-13``'s database (9 slew and 8 capacitance misses before, 3 and 6 by its own count after repair, 1,243 nets to route again) and was stopped in detailed routing to free the threads for ``route-14``.

@@ -582,5 +582,41 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 0
      - 2,345,331
      - ``signoff.rst``, Release run
+   * - route-13
+     - Restart from route-12's placement on six threads: the ``hclk`` spine in the clock-tree stage, delay cells kept out of the global-route stage; routed clean in eight iterations
+     - -3.821
+     - -3.821
+     - 0.041
+     - 0
+     - 0
+     - 2,346,609
+     - ``signoff.rst``, Sixth pass
+   * - signoff-10
+     - Sign-off of route-13: SIGNOFF FAIL, 24 passed, failed slack (one input path round a channel SRAM), clocks (the stale ``hclk`` port-skew row), record; open antenna (2 nets), electrical (9 slew and 8 capacitance pins at ss)
+     - -3.821
+     - -3.821
+     - 0.041
+     - -
+     - 0
+     - 2,346,609
+     - ``signoff.rst``, Sixth pass
+   * - eco-2
+     - ``make eco`` on route-12's routed database (six threads), with the old wires of 241 rule nets copied back after the router dropped their segments; sign-off of electrical, slack, routing, DRC, LVS, antenna and clocks only: 41 slew and 3 capacitance pins at ss, 1 antenna net, routing and LVS shorts
+     - -0.070
+     - -0.164
+     - 0.091
+     - -
+     - 54
+     - -
+     - ``routing.rst``, Sixth pass
+   * - eco-3
+     - ``make eco`` with every rule net rerouted, on route-13's routed database; stopped in detailed routing to free its threads
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``routing.rst``, Sixth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

@@ -283,3 +283,16 @@ Its own sign-off run, ``signoff-9``, ended **SIGNOFF OPEN ldpc_decoder (not sign
 The models' hold misses came from the SDF that carries the derates. For ``in_valid`` at ss_100C_1v60, the block and a session that reads the derated SDF agree on the data arrival (5.506 ns), the capture clock's latency (3.920 ns), the uncertainty and the pessimism removal, and differ only in the library hold time of ``u_input/mid_sector``, -0.250 ns in the block and -0.270 ns from the SDF. The SDF holds both, ``(HOLD (posedge D) (posedge CLK) (-0.250030::-0.270057))``, and OpenSTA's SDF reader takes a check's max column for both analyses. At ss, 7,667 of the 40,450 hold checks have a lower max column, by up to 86 ps, and only a few inputs have one as their worst endpoint. Setup agreed within 0.1 ps but for the known ``out_ready`` case. Commit d10a81c writes each hold and removal check's early value into both columns, and adds a spoiled model with a hold arc lowered by 20 ps.
 
 ``handoff-2`` is ``make handoff`` and ``make handoff-spoil`` of commit d10a81c on the release database, on two threads (12.5 minutes): every check passes, the model check at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 alike (largest difference the setup requirement of ``out_ready``, 0.102 ns at ss_100C_1v60), and all 6 spoiled views are caught.
+
+Sixth pass: the ``hclk`` spine
+------------------------------
+
+``route-13`` restarted from ``route-12``'s placement, whose inputs the changes of this pass leave as they were: it built the ``hclk`` spine in the clock-tree stage and kept delay cells out of the global-route stage (``routing.rst``, Sixth pass). It ran on six threads: the clock tree took 7 minutes, global routing 29 and detailed routing with two antenna rounds 91. Its sign-off run, ``signoff-10``, ended **SIGNOFF FAIL: 24 passed; failed: slack, clocks, record; open: antenna, electrical**, and the lock check was not applicable in that checkout.
+
+* Clocks: the ``hclk`` port registers now lie within 0.171 ns of their mean at ss (0.169 ns at tt, 0.122 ns at ff) against 0.75 ns, so the pending row for that item failed as stale. ``core_clk``'s ports read 0.353 ns.
+* Slack: setup misses at ss by 3.821 ns at one endpoint, ``in_data[16]`` to ``u_input/beat_data[16]``, through two hold buffers whose nets the router took round a channel SRAM. Hold passes at every corner (+0.155 ns at ss, +0.121 ns at tt, +0.041 ns at ff). Setup at tt and ff passes (+1.383 and +3.308 ns), and shift mode passes at every corner (+3.194 ns at ss).
+* Electrical: 9 slew pins at ss, 4 at tt and 4 at ff, worst 3.59 ns at ``hold24481/A``, and 8 capacitance pins at ss and tt and 6 at ff, worst ``hold25217/X`` at 392.6 fF against 181.3 fF and the state row's ``dout1`` outputs up to 79.4 fF against 27.56 fF. The SRAM address pins, 97 over their limit on ``route-12``, no longer appear.
+* Antenna: 2 nets of the syndrome array on met1, ratios 433.6 and 401.9 against 400.
+* Record: the setup figure moved from +0.373 to -3.821 ns.
+
+Routing, DRC and LVS pass, the IR drop is 0.47% (8.51 mV), the workload's power 120.7 mW (60.1 mW in the SRAMs, 30.8 mW in the clock network), the cell area 633,257 um2 (49.2% utilization with the macros) and the signal wire 4.27 m. The clock report fails at ss on ``core_clk`` (4.896 ns, 0.856 ns, 3 pins over 0.5 ns) and on one ``hclk`` pin, and passes at tt and ff, the trunk report fails with 1,431 wires (``clock_tree.rst``, Sixth pass), scan shift passes on all eight chains (5,997 flops, 157 s) and the four-state run passes.
