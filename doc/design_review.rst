@@ -111,12 +111,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The worst setup path, -1.80 ns, is the clock-gating check of the output stage's gate copy in column 0, whose enable crosses the strip on two nets of 0.65 and 0.71 pF driven by single ``clkbuf_16`` cells.
      - high
      - Confirmed. The copy served the status counters, which placement had pulled to the status crossing at the west end. The flow read the two nets at 0.51 and 0.66 pF with far-end slews of 0.9 and 1.2 ns, against 1.8 and 2.1 ns at sign-off, so repair left them (``runs/parasitics.rst``). The flow now reads layer RC fitted to sign-off's extraction, and the output stage is fenced into its corner of the floorplan, so its gate gets no copy across the strip.
-     - ``route-9`` for the parasitics, and ``route-11`` for the fence: setup passes at every corner (+0.373 ns at ss, ``signoff-8``), and the gate's enable no longer crosses the strip. The fence also drew most of the register bus east, which moved the ``hclk`` tree's root into the middle of the strip (``runs/clock_tree.rst``, Routed: route-11).
+     - ``route-9`` for the parasitics, and ``route-11`` for the fence: setup passes at every corner (+0.373 ns at ss, ``signoff-8``), and the gate's enable no longer crosses the strip. The fence also drew most of the register bus east, which moved the ``hclk`` tree's root into the middle of the strip (``runs/clock_tree.rst``, Routed: route-11). ``hclk`` now has a spine of its own from its pin, and on ``route-13`` its port registers lie within 0.171 ns of their mean at ss against 1.048 ns (``signoff-10``).
    * - C5
      - The flow stops the router after ten iterations, so the ECO, antenna repair, DRC and LVS inherit an unfinished route.
      - high
-     - Confirmed. The cap is removed, and the router runs to zero violations with antenna repair after it. The ECO acted on ``route-9``'s clean route but left 906 met3 min-area markers and worse setup, so it is off (``ROUTE_ECO``), and a probe of it on ``route-11``'s database stopped in detailed routing (DRT-1010).
-     - ``route-9`` and ``route-11`` (``runs/routing.rst``).
+     - Confirmed. The cap is removed, and the router runs to zero violations with antenna repair after it. The ECO acted on ``route-9``'s clean route but left 906 met3 min-area markers and worse setup, so it was taken out of the route stage, and a probe of it on ``route-11``'s database stopped in detailed routing (DRT-1010). It is now ``make eco``, outside ``make signoff``, with extraction in sessions of its own: on ``route-13``'s database it routed clean with DRC and LVS clean, but left setup at -0.174 ns, hold at -0.013 ns and 17 slew pins (``eco-4``).
+     - ``route-9``, ``route-11``, ``eco-2`` and ``eco-4`` (``runs/routing.rst``).
    * - C6
      - CI takes about 45 minutes, with the flow through placement and repair, against 20 minutes with the flow through global placement.
      - medium

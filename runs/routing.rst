@@ -220,6 +220,6 @@ On ``route-12``, 96 of the 97 SRAM address pins over their 0.15 ns limit at ss w
 
 ``route-13`` restarted from ``route-12``'s placement with the ``hclk`` spine (``clock_tree.rst``, Sixth pass) and with delay cells kept out of the whole global-route stage, on six threads. Global routing had no overflow (met1 38.6% of its offer, met2 25.6%, met3 34.8%, met4 5.6%, 5.17 m of wire). Its repair left -0.032 ns of setup and -0.040 ns of hold at one scan input, and the address pins over the limit fell to 11. The router converged in eight iterations (49,693, 18,265, 17,306, 2,505, 348, 30, 1 and 0 violations) in 54 minutes, and two antenna rounds (144 nets, then 8) routed back to zero. Sign-off (``signoff-10``) found the routing, DRC and LVS clean, 9 slew pins and 8 capacitance pins at ss against 153 and 7, and one setup miss of -3.821 ns at ss, from ``in_data[16]`` to ``u_input/beat_data[16]``. Without delay cells, hold repair had put two ``clkbuf_2`` on that input near the top edge, and the router took their nets from x = 2,767 um east to x = 3,362 um, south to y = 722 um and back, round the channel SRAM below them, so each carried 343 to 393 fF against a limit of 181 fF. Those two nets give most of the remaining slew and capacitance pins.
 
-The flow now keeps delay cells out of this stage's ``repair_design`` only, and releases them for its setup and hold repair (``flow/route_setup.tcl``). A first try of that as the post-route hook's own repair sequence stopped with EST-0104 (inconsistent parasitics) after the flow's antenna repair, so the flow's timing repair is wrapped instead. ``route-14`` runs it from ``route-13``'s clock-tree database.
+The flow now keeps delay cells out of this stage's ``repair_design`` only, and releases them for its setup and hold repair (``flow/route_setup.tcl``). A first try of that as the post-route hook's own repair sequence stopped with EST-0104 (inconsistent parasitics) after the flow's antenna repair, so the flow's timing repair is wrapped instead. ``route-14`` ran it from ``route-13``'s clock-tree database: global routing had the same overflow-free route and left -0.049 ns of setup, the router converged in seven iterations (49,531 to 0) and three antenna rounds (153, 6 and 2 nets) left no antenna net. Sign-off found setup +0.365 ns at ss, 22 slew pins (seven SRAM address pins at 0.151 to 0.193 ns, the rest on five long nets with antenna diodes) and 4 capacitance pins (``signoff.rst``, Sixth pass).
 
-The ECO became a make target of its own, ``make eco``, which is not part of ``make signoff`` (``flow/eco.tcl``, ``flow/eco_extract.tcl``). ``eco-2`` ran it on the release database on six threads. Its first try extracted the wires in the ECO's own session and stopped with DRT-1010 on the same untouched nets as ``eco-1``. A probe script found the wire encoding of 642 nets changed by an extraction in the same session, and a plain detailed route of the untouched release database, with no extraction before it, met no DRT-1010 in the first half of its first iteration. So extraction rewrites the wires in the database in a form that the router then misreads. Extraction now runs in sessions of its own, before and after the ECO. The second try read 153 slew and 7 capacitance misses, repaired them to 52 and 4 by its own count (116 cells resized and 167 buffers inserted, 18 hold buffers, and 97 buffers in a second slew repair), removed the wires of 788 nets, and routed to zero in 1,150 s (7,606, 3,728, 3,589, 148, 10, 0), then three antenna rounds left 1 net. The router had written 241 clock nets with a non-default rule back with segments missing, ``core_clk``'s port segment among them, so the final report stopped on the SPEF. A probe script copied their old wires back from the router's input, and sign-off then read 41 slew pins at ss (12 on the ``hclk`` port net, 17 SRAM address pins, 9 new antenna diodes of one net), 3 capacitance pins, 1 antenna net and setup at -0.070 ns, but the copied wires shorted with nets routed in the gaps: 17 shorts and 80 spacing markers in the routing check, 53 m3.2 and 1 m1.2 markers in the kit's deck, and 16 LVS shorts. ``flow/eco.tcl`` now removes the wires of every net with a rule as well, so that the router lays them whole, and stops if any net's wire has a dropped segment. That version has not run to the end: ``eco-3`` started it on ``route-13``'s database (9 slew and 8 capacitance misses before, 3 and 6 by its own count after repair, 1,243 nets to route again) and was stopped in detailed routing to free the threads for ``route-14``.
+The ECO became a make target of its own, ``make eco``, which is not part of ``make signoff`` (``flow/eco.tcl``, ``flow/eco_extract.tcl``). ``eco-2`` ran it on the release database on six threads. Its first try extracted the wires in the ECO's own session and stopped with DRT-1010 on the same untouched nets as ``eco-1``. A probe script found the wire encoding of 642 nets changed by an extraction in the same session, and a plain detailed route of the untouched release database, with no extraction before it, met no DRT-1010 in the first half of its first iteration. So extraction rewrites the wires in the database in a form that the router then misreads. Extraction now runs in sessions of its own, before and after the ECO. The second try read 153 slew and 7 capacitance misses, repaired them to 52 and 4 by its own count (116 cells resized and 167 buffers inserted, 18 hold buffers, and 97 buffers in a second slew repair), removed the wires of 788 nets, and routed to zero in 1,150 s (7,606, 3,728, 3,589, 148, 10, 0), then three antenna rounds left 1 net. The router had written 241 clock nets with a non-default rule back with segments missing, ``core_clk``'s port segment among them, so the final report stopped on the SPEF. A probe script copied their old wires back from the router's input, and sign-off then read 41 slew pins at ss (12 on the ``hclk`` port net, 17 SRAM address pins, 9 new antenna diodes of one net), 3 capacitance pins, 1 antenna net and setup at -0.070 ns, but the copied wires shorted with nets routed in the gaps: 17 shorts and 80 spacing markers in the routing check, 53 m3.2 and 1 m1.2 markers in the kit's deck, and 16 LVS shorts. ``flow/eco.tcl`` now removes the wires of every net with a rule as well, so that the router lays them whole, and stops if any net's wire has a dropped segment. ``eco-3`` started that version on ``route-13``'s database and was stopped in detailed routing to free its threads for ``route-14``. ``eco-4`` then ran it to the end on the same database, on eight threads in 55 minutes with both extractions: 9 slew and 8 capacitance misses before, 3 and 6 by its own count after repair (369 cells new or resized), 1,243 nets routed again (684 changed nets and the 559 rule nets), zero violations after the route and three antenna rounds (7, 2 and 1 nets), and no dropped segment. Sign-off of that database found routing and LVS clean and 1 antenna net, and removed the 3.82 ns setup miss of ``route-13``, but read 17 slew pins at ss (worst 1.194 ns at ``wire22777/A``, and SRAM address pins up to 0.170 ns), 6 capacitance pins (the state row's ``dout1`` outputs up to 81.5 fF), setup at -0.174 ns at ss on four syndrome-array endpoints, and hold at -0.011 ns at ss and -0.013 ns at ff at two scan inputs. The extraction after the ECO already read 17 slew and 6 capacitance misses: the rerouted nets, the rule nets among them, came out longer than the repair assumed. A second round of repair from that extraction is the next step, and the ECO stays out of ``make signoff``.

@@ -618,5 +618,32 @@ Every flow run that decided something, with its slow-corner figures in function 
      - not run
      - -
      - ``routing.rst``, Sixth pass
+   * - eco-4
+     - ``make eco`` of commit 2114209 on route-13's routed database (eight threads, 55 minutes), then fill and finish; sign-off of electrical, slack, routing, DRC, LVS, antenna and clocks only: routing, DRC and LVS clean, 17 slew and 6 capacitance pins at ss, 1 antenna net, setup missed on four endpoints and hold on two scan inputs
+     - -0.174
+     - -0.418
+     - -0.013
+     - -
+     - 0
+     - -
+     - ``routing.rst``, Sixth pass
+   * - route-14
+     - Restart from route-13's clock-tree database on eight threads with commit 2114209: delay cells kept out of global routing's slew repair only, a third antenna round after detailed routing; routed clean in seven iterations, no antenna net left
+     - 0.365
+     - 0
+     - 0.052
+     - 0
+     - 0
+     - 2,346,157
+     - ``signoff.rst``, Sixth pass
+   * - signoff-11
+     - Sign-off of route-14: SIGNOFF FAIL, 26 passed, failed antenna and clocks (both stale pending rows: no antenna net, ``hclk`` port registers within 0.168 ns at ss); open electrical (22 slew and 4 capacitance pins at ss)
+     - 0.365
+     - 0
+     - 0.052
+     - -
+     - 0
+     - 2,346,157
+     - ``signoff.rst``, Sixth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

@@ -296,3 +296,35 @@ Sixth pass: the ``hclk`` spine
 * Record: the setup figure moved from +0.373 to -3.821 ns.
 
 Routing, DRC and LVS pass, the IR drop is 0.47% (8.51 mV), the workload's power 120.7 mW (60.1 mW in the SRAMs, 30.8 mW in the clock network), the cell area 633,257 um2 (49.2% utilization with the macros) and the signal wire 4.27 m. The clock report fails at ss on ``core_clk`` (4.896 ns, 0.856 ns, 3 pins over 0.5 ns) and on one ``hclk`` pin, and passes at tt and ff, the trunk report fails with 1,431 wires (``clock_tree.rst``, Sixth pass), scan shift passes on all eight chains (5,997 flops, 157 s) and the four-state run passes.
+
+``route-14`` restarted from ``route-13``'s clock-tree database on eight threads with commit 2114209, which keeps delay cells out of global routing's slew repair only and gives detailed routing a third antenna round. Global routing took 26 minutes and left -0.049 ns of setup and -0.040 ns of hold at one scan input. The router converged in seven iterations (49,531, 18,268, 17,247, 2,571, 160, 2 and 0 violations), and three antenna rounds (153 nets, 6, then 2) each routed back to zero, in 98 minutes with the rounds. Its sign-off run, ``signoff-11``, ended **SIGNOFF FAIL: 26 passed; failed: antenna, clocks; open: electrical**. Both failures are stale pending rows: no net breaks an antenna rule, and the ``hclk`` port registers lie within 0.168 ns of their mean at ss. With those rows removed, ``pending-check`` (``signoff run --only antenna,clocks,electrical`` on the same database) passed antenna and clocks and left electrical open under its rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, ss 1.60 V 100 C
+     - 0.365
+     - 0.188
+   * - func, tt 1.80 V 25 C
+     - 4.075
+     - 0.142
+   * - func, ff 1.95 V -40 C
+     - 4.633
+     - 0.052
+   * - shift, ss
+     - 3.268
+     - 0.188
+   * - shift, tt
+     - 7.693
+     - 0.142
+   * - shift, ff
+     - 9.400
+     - 0.052
+
+* Electrical: 22 slew pins at ss, 2 at tt and none at ff. Fifteen sit on five nets that detailed routing took long and loaded with antenna diodes, worst 1.806 ns at ``u_engine/u_state/g_half[0].g_field[2].g_history.u_memory/place18930/A``, and seven are SRAM ``addr1`` pins at 0.151 to 0.193 ns against 0.15 ns. Four capacitance pins at every corner, all ``dout1`` outputs of the state row, up to 80.88 fF against 27.56 fF.
+* Routing, DRC and LVS pass, and the record check passes against ``record-2``'s figures.
+
+Other figures: 31,030 cells by sign-off's count and 31,390 synthesized, 52,212 placed cells with fill and taps, cell area 632,804 um2 (49.2% utilization with the macros), 4.27 m of signal wire, IR drop 0.47% (8.51 mV), power of the workload 120.7 mW (60.1 mW in the SRAMs, 30.8 mW in the clock network), die 4,140.0 by 1,191.36 um. The layout checks: the clock report fails at ss on ``core_clk`` (insertion 4.820 ns, skew 0.808 ns, 3 tree pins over 0.5 ns) and on one ``hclk`` pin (0.578 ns), and passes at tt and ff, where both clocks meet every target; ``hclk`` meets its insertion and skew targets at ss too (3.423 ns, 0.230 ns). The trunk report fails with 1,503 wires on 559 trunk nets, scan shift passes on all eight chains (5,997 flops, 128 s), and the four-state run passes. ``route14_checks.txt`` holds the verdict lines and the clock report's summary.
