@@ -563,7 +563,7 @@ Every ``core_clk`` and ``hclk`` net that drives a clock buffer, inverter or cloc
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The trunk is a spine of ``clkinv_16`` along the middle of the core: a root at the pin and a repeater every 1.2 mm, with taps at the centre of each of four columns on the last spine net west of them. Each column has one tap for the registers above the top edge of the state macros and one for those below it, so that no branch crosses the 400 um macros. A tap is a ``clkinv_16`` on an inverted spine net and a ``clkbuf_16`` on a true one, so every branch gets the clock in phase. The trunk's inverters are marked ``dont_touch``, because the tree stage otherwise copies a clock inverter for every load. Each clock gate is copied into every region that holds its registers, and the ungated registers of each region get a ``clkbuf_16`` of their own. Below each branch driver, either the tree builder or the bisection of ``flow/clock_local_tree.tcl`` (``CLOCK_LOCAL_TREES``) builds the local tree, and ``clkbuf_8`` stages ahead of the early branches and the SRAM clock pins balance the branches. The trunk nets get the ``CLOCK_TRUNK`` rule after global routing. The measured figures of each pass are in the run records.
+The trunk is a spine of ``clkinv_16`` along the middle of the core: a root at the pin and a repeater every 1.2 mm, with taps at the centre of each of four columns on the last spine net west of them. Each column has one tap for the registers above the top edge of the state macros and one for those below it, so that no branch crosses the 400 um macros. A tap is a ``clkinv_16`` on an inverted spine net and a ``clkbuf_16`` on a true one, so every branch gets the clock in phase. The trunk's inverters are marked ``dont_touch``, because the tree stage otherwise copies a clock inverter for every load. Each clock gate is copied into every region that holds its registers, and the ungated registers of each region get a ``clkbuf_16`` of their own. Below each branch driver, either the tree builder or the bisection of ``flow/clock_local_tree.tcl`` (``CLOCK_LOCAL_TREES``) builds the local tree, and ``clkbuf_8`` stages ahead of the early branches and the SRAM clock pins balance the branches. ``hclk`` has a spine of its own from its pin, 20 um north of ``core_clk``'s, with a tap and a ``clkbuf_16`` branch driver for each column that holds its registers. The tree builder builds the tree below each of those branch drivers, and ``hclk``'s branches are balanced against its own latest branch, not against ``core_clk``'s. The trunk nets get the ``CLOCK_TRUNK`` rule after global routing. The measured figures of each pass are in the run records.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
