@@ -445,6 +445,6 @@ The sinks fall into three groups: 20 front-end and reset registers in column 0 b
      - 0.154
      - none
 
-``hclk`` now meets its insertion and skew targets at every corner, and sign-off's port-register skew for ``hclk`` at ss fell from 1.048 ns to 0.171 ns (``signoff-10``). The one ``hclk`` pin over 0.5 ns is the input of the spine's second inverter, 1.2 mm from the first. ``core_clk``'s tree is the same as ``route-11``'s, but its insertion delay rose by 0.23 ns and its skew by 0.16 ns at ss, and three pins of its spine are now over 0.5 ns. Its latest register is a write data register of a state memory in column 3 (``write_data_pin[31]`` of ``g_half[1].g_field[2]``). The routes of the two spines share the met3 tracks along the middle of the core, and the trunk report counts 1,431 trunk wires on met1 and met2 against 1,451. Whether the second spine took met3 room from the first has not been measured.
+``hclk`` now meets its insertion and skew targets at every corner, and sign-off's port-register skew for ``hclk`` at ss fell from 1.048 ns to 0.171 ns (``signoff-10``). The one ``hclk`` pin over 0.5 ns is the input of the spine's second inverter, 1.2 mm from the first. ``core_clk``'s tree is the same as ``route-11``'s, but its insertion delay rose by 0.23 ns and its skew by 0.16 ns at ss, and three of its tree pins are now over 0.5 ns. Its latest register is a write data register of a state memory in column 3 (``write_data_pin[31]`` of ``g_half[1].g_field[2]``). The routes of the two spines share the met3 tracks along the middle of the core, and the trunk report counts 1,431 trunk wires on met1 and met2 against 1,451. Whether the second spine took met3 room from the first has not been measured.
 
 ``route-14`` routed the same tree again after a new global route: at ss ``core_clk`` read 4.820 ns and 0.808 ns with 3 pins over 0.5 ns, and ``hclk`` 3.423 ns and 0.230 ns with 1 pin (0.578 ns at ``bus_clock_spine_2/A``). At tt ``core_clk`` read 2.649 ns and 0.528 ns and ``hclk`` 1.898 ns and 0.217 ns, and at ff 1.772 and 0.348 ns and 1.292 and 0.156 ns, so both clocks meet every target at tt and ff. The trunk report counts 1,503 wires.
