@@ -121,4 +121,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - CI takes about 45 minutes, with the flow through placement and repair, against 20 minutes with the flow through global placement.
      - medium
      - Confirmed. CI runs the flow through global placement, with the placed-design, floorplan and early checks on that database.
-     - ``ci-2``: 1,230 s on four threads, and ``ci-3``: 2,842 s on three threads beside a flow run (``README.rst``, Building and testing).
+     - ``ci-2``: 1,230 s on four threads, before the output stage was fenced. Since the fence, global placement takes about 36 minutes of it, and ``ci-6`` took 2,704 s on eight threads on an idle machine, so the 20-minute aim is missed again (``README.rst``, Building and testing).

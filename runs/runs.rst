@@ -528,6 +528,15 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``README.rst``
+   * - ci-6
+     - CI of commit 349810a in a clone with an empty ``HOME``, eight threads with the machine otherwise idle: 2,704 s, every step passed; global placement with the output stage's fence took 2,187 s of it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
    * - route-11
      - ``make signoff`` of 87de131 in a fresh clone with ``build/`` empty: output stage fenced during global placement, ECO off, router converged in nine iterations and two antenna rounds
      - 0.373
