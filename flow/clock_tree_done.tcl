@@ -11,11 +11,14 @@ set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 
 # Split slow leaves, then balance the branches below the trunk
-# Local trees (CLOCK_LOCAL_TREES) have leaves of their own size and are not split.
-if {!([info exists ::env(CLOCK_LOCAL_TREES)] && $::env(CLOCK_LOCAL_TREES))} {
-  source $flow_scripts/clock_leaf_split.tcl
-}
+# Local trees (CLOCK_LOCAL_TREES) have leaves of their own size, and the split passes over their
+# buffers by name (clock_*), but the tree builder still builds hclk's trees below the bus clock's
+# branch drivers. With the split left out along with the local trees, one of those leaves ran
+# 400 um to u_front_end/hrdata[8] and nine register clock pins reached 202 ps at the typical
+# corner against 150 ps (route-15, runs/clock_tree.rst, Eighth pass), so the split runs always.
+source $flow_scripts/clock_leaf_split.tcl
 source $flow_scripts/clock_balance.tcl
+source $flow_scripts/clock_early.tcl
 detailed_placement
 estimate_parasitics -placement
 

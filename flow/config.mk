@@ -125,6 +125,10 @@ export CLOCK_GROUP_SINKS ?= 200
 export CLOCK_LEAF_SINKS ?= 12
 export CLOCK_LEAF_SPAN ?= 60
 export CLOCK_UPPER_FANOUT ?= 8
+# The read row registers take their clock from their branch driver's net, about 0.5 ns before the
+# rest of the branch, since the syndrome array's read paths that they start end at registers
+# clocked that much earlier (flow/clock_early.tcl).
+export CLOCK_EARLY_SINKS ?= u_engine/u_control/read_row*
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_done.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -153,7 +157,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The router runs to zero violations, with antenna repair after it. Route-7 stopped it after ten
 # iterations with 2,405 left, on a design with twice the cells in its syndrome units
 # (runs/routing.rst).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Up to six rounds of antenna repair after detailed routing. Route-15's three rounds went from 173
+# nets to 16 and then 3, and left those 3, which route-14's third round had cleared; each round
+# repairs only what the last left, and detailed routing runs again only on those nets.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 6
 
 # Connect the supplies of the cells that routing adds, its antenna diodes among them
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
