@@ -157,3 +157,73 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - Confirmed. The table and the status now come from the release run of release 1.1 alone.
      - ``README.rst`` against the release run's records.
+   * - P1
+     - The changed clock plan holds only the spine nets on met3, and names no width or spacing, while every net from the root to the last buffer is a trunk net under the double-width, double-spacing rule. Hundreds of such nets below the taps would compete for met3 and met4, and the budget's wire figures would not hold under the rule.
+     - high
+     - Refuted in part. Every trunk net already gets the ``CLOCK_TRUNK`` rule after global routing (Clock tree budget, last paragraph), and the measured columns of the budget come from ``route-14`` and ``route-15``, whose trunk nets were routed under it. The plan's page left this out. Whether holding all of them on met3 and met4 routes is the question of P2. Open.
+     - ``tr1`` (``runs/routing.rst``, Ninth pass).
+   * - P2
+     - The budget needs the second spine stage to fall from 0.78 to 0.83 ns to 0.48 ns, which only a first spine net kept on met3 gives, and no mechanism or check secures that. If the net drops to met1 and met2 again, insertion delay returns to about 3.78 ns and the next stage sees 0.53 to 0.65 ns of slew.
+     - high
+     - Confirmed. ``TRUNK_ROUTE_FIRST`` routes the trunk nets alone first and holds two met3 and two met4 tracks under each through the signals' route, and the trunk report checks the routed database. A trial route of the new flow's tree with it on runs to the end of detailed routing.
+     - ``tr1`` (``runs/routing.rst``, Ninth pass).
+   * - P3
+     - The budget keeps 0.07 ns back, less than the error of straight-line fits used beyond their data, and leaves out IR drop, coupling between the two spines and the via stacks of each stage.
+     - high
+     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. Open until a tree built to the plan is measured.
+     - Open.
+   * - P4
+     - The budget bounds only the far-east branch. Near taps may drive 0.25 pF, gates off the latest branch have no limit, the tree builder sets ``hclk``'s levels, and the balancing target is read with parasitics that exist only after routing.
+     - medium
+     - Confirmed. The flow balances once, with placement parasitics and up to three rounds (``flow/clock_balance.tcl``), and no script holds each level to its load. Open.
+     - Open.
+   * - P5
+     - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
+     - medium
+     - Confirmed. It is the case of V3: the stage drives the tap's wire. Open.
+     - Open.
+   * - P6
+     - Only the port and root are shared between west and east registers, so about 0.4 ns of derate difference plus skew falls on every path across branches, which costs hold buffers and setup, and the west branches need about 1 ns of padding.
+     - medium
+     - Confirmed as a cost. Hold repair after the tree found 137 endpoints at -0.757 ns worst and inserted 132 buffers on ``cts2``, as it did on ``route-15`` (136 and 131). A spine fed from the middle of the strip was not tried. Open.
+     - ``cts2`` (``runs/clock_tree.rst``, Eighth pass).
+   * - P7
+     - The plan does not say how the shift clock reaches the trees, how the gates are forced on in shift, how chains are ordered, or where they cross branches.
+     - medium
+     - Refuted for the block as built. Each chain shifts on its own functional clock with no clock multiplexer (chains 0 to 5 on ``core_clk``, 6 and 7 on ``hclk``), every gate is an ``sdlclkp`` whose test enable ``scan_mode`` holds open in shift, chains are stitched by location, sign-off times the shift mode at every corner, and ``scripts/scan_shift.py`` shifts all eight chains on the final netlist. The plan's page left these out.
+     - ``signoff-12``'s shift mode and the scan shift check of ``route-15``.
+   * - P8
+     - The latest gate sees the clock about 1.5 ns before its registers, so every enable path loses that much of the cycle, more if balancing stages sit below the gate.
+     - medium
+     - Refuted in part. Balancing stages go ahead of the gate's clock input (``flow/clock_balance.tcl``), so the gate is clocked as late as its branch, and sign-off times every clock-gating check. The 1.5 ns of levels below the gate do cost the enable paths; none of them is among the worst endpoints of ``signoff-12``. Open for the budget.
+     - ``signoff-12``.
+   * - P9
+     - The eight SRAM clock pins have no line, load or slew in the budget, and their views are typical only.
+     - medium
+     - Confirmed for the budget. The flow delays each SRAM clock pin to its registers' arrival, and sign-off derates the SRAM views, but the budget has no line for them. Open.
+     - Open.
+   * - P10
+     - The plan gives slews at the typical corner and none per stage at ss, and the heaviest stages it allows have no slew figure.
+     - medium
+     - Confirmed for the budget. The clock report reads every clock-tree pin on the routed database at every corner and mode and fails above 0.5 ns; the budget has no slew column. Open.
+     - Open.
+   * - P11
+     - Skew is balanced at ss only, and the spine and the padding scale differently at tt and ff.
+     - low
+     - Refuted for the runs so far: the clock report runs at every corner, and ``route-14`` and ``route-15`` meet insertion and skew at tt and ff.
+     - ``route-14`` and ``route-15`` (``runs/clock_tree.rst``).
+   * - P12
+     - The plan's measured column sums to 5.000 ns against 4.872 ns, quotes the second stage as 0.78 to 0.83 ns in one place and 0.71 to 0.83 ns in another, and gives 0.13 fF/um without its layer or width.
+     - low
+     - Confirmed for the plan's page, which mixed the worse of two runs in one column. The specification gives each run's path in a column of its own, each summing to its arrival, and names the nets and the layer of the figure.
+     - Clock tree budget, in the specification.
+   * - P13
+     - ``hclk`` runs the full length of the strip, although its port is on the west edge.
+     - low
+     - Refuted, with the reason from ``route-15``'s database: 197 of the 266 ``hclk`` registers are the status crossing's copies, whose inputs come from the output stage's counters at a median x of 3,348 um inside its fence, and the bus registers follow them. Moving them west would take 197 crossing paths across the strip in place of the bus's 88 ports.
+     - ``route-15`` (``runs/clock_tree.rst``, Eighth pass).
+   * - P14
+     - Twelve scan flops and their wire within 60 um come to about 0.042 pF, over the leaf line of 0.04 pF.
+     - low
+     - Open. The leaves of ``route-15`` measured up to 0.021 pF with five registers and 0.055 pF with twelve on ``hclk``'s builder leaves.
+     - Open.

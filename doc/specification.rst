@@ -510,53 +510,186 @@ Clock tree budget
 
 The ``core_clk`` pin is on the west edge at the height of the decoder core, and the farthest sinks (C1, the output stage) are about 3.9 mm east and up to 0.7 mm north or south of it. The budget is 3.5 ns of insertion delay and 0.6 ns of skew at every corner, with the slow corner's derates (1.11 on cells, 1.05 on nets) and sign-off's extraction.
 
-Sign-off extracts met3 at about 0.39 ohm/um and met4 at about 0.12 ohm/um at the trunk's double width, with about 0.2 fF/um. One millimetre of met3 therefore adds only 0.04 to 0.08 ns of wire delay, and a trunk stage costs what its driver takes to switch the wire's capacitance. A ``clkbuf_16``, which has two inverting stages inside, takes 0.60 to 0.65 ns over 1 mm, with a slew of 0.33 ns. A ``clkinv_16`` takes 0.44 ns over 1.2 mm with a slew of 0.33 ns, and 0.54 ns over 1.5 mm with a slew of 0.41 ns, so an inverting repeater covers a millimetre in about 0.37 ns against 0.62 ns for a buffer. Its input is five times heavier (41 fF against 8 fF), so inverters suit the spine but not the fanout levels.
+On sign-off's extraction of ``route-15`` (``signoff-12``), a spine net that stays on met3 and met4, such as ``core_clk_root`` or ``bus_clock_root_net``, has about 0.3 ohm/um and 0.13 fF/um. A 1.2 mm segment of it adds only 0.05 to 0.09 ns of wire delay and 0.01 to 0.03 ns of slew, and a spine stage costs what its driver takes to switch the net. Where a spine net drops to met1 and met2 it has about 1.0 ohm/um and 0.18 fF/um. A ``clkinv_16`` covers 1.2 mm in about 0.45 ns with its wire (``clock_root`` on ``route-15``, 0.371 ns in the cell and 0.077 ns on the wire). A ``clkbuf_16``, which has two inverting stages inside, takes about 0.25 ns more at the same load (``clock_tap_1`` against ``clock_tap_2`` on ``route-15``). The inverter's input is five times heavier (41 fF against 8 fF), so inverters suit the spine but not the fanout levels.
 
-The table follows a ``core_clk`` path stage by stage. The first column is the latest path of the routed tree of ``signoff-5``, with sign-off's extracted parasitics. The second is a late branch of the decoder core in column 2 of the spine tree of ``cts-18``, with placement parasitics. The third is the budget for 3.5 ns, from OpenSTA on the graded slow Liberty with the extraction figures above, a wire of the stated length for each stage and the loads named.
+The cell delay of each clock stage at the slow corner, with the late derate, is close to a straight line in its load and its input slew. The fits below were made to the stages of the routed trees of ``route-14`` and ``route-15`` with sign-off's extraction, and the budget takes each stage's largest load from them. C is the total capacitance of the net that the stage drives, pins included, in pF, and S is the slew at the stage's input in ns. The wire into the stage adds to its delay.
 
 .. list-table::
    :header-rows: 1
 
+   * - Cell
+     - Delay (ns)
+     - Output slew (ns)
+     - Fitted to
+   * - ``clkinv_16``, net on met3 and met4
+     - 0.002 + 0.809 C + 0.475 S
+     - 0.022 + 0.851 C + 0.130 S
+     - 21 root, spine and tap stages, rms error 0.014 ns
+   * - ``clkbuf_16``
+     - 0.188 + 1.264 C + 0.479 S
+     - 0.039 + 1.338 C up to 0.1 pF, 0.033 + 1.422 C above
+     - 3,959 stages of 0.002 to 0.30 pF, rms error 0.004 ns
+   * - ``clkbuf_8``
+     - 0.181 + 2.093 C + 0.507 S
+     - 0.036 + 2.397 C
+     - 415 balancing stages, rms error 0.005 ns
+   * - ``sdlclkp_4``
+     - 0.276 + 4.225 C + 0.391 S
+     - 0.050 + 4.086 C
+     - 86 gates of 0.008 to 0.047 pF, rms error 0.002 ns
+
+The nine inverters whose nets have more than 120 um of met1 and met2 are left out of the inverter's fit. On the six spine stages among them the cell reads 0.04 to 0.12 ns faster than the fit gives, because the wire's resistance hides part of the load, but the wire after them takes 0.15 to 0.30 ns instead of 0.05 to 0.09 ns.
+
+The tables follow the latest path of each clock stage by stage. Each line is the wire into the stage plus the stage's cell, as the timing report prints it, so the lines add up to the arrival. The measured columns are the launch clock paths at ss in function mode, read with OpenSTA on each run's routed database with the SPEF that its sign-off run extracted, to the latest and earliest sinks that ``scripts/clock_tree_report.tcl`` names. The budget column gives each line and, in parentheses, the largest load at which the fits meet it.
+
+.. list-table:: ``core_clk`` at ss
+   :header-rows: 1
+   :widths: 22 26 26 26
+
    * - Stage
-     - ``signoff-5`` (ns)
-     - ``cts-18`` (ns)
+     - ``route-14``, ``signoff-11`` (ns)
+     - ``route-15``, ``signoff-12`` (ns)
      - Budget (ns)
    * - Port to the root's input
-     - 0.11
-     - 0.21
-     - 0.15
-   * - Root at the pin
-     - 0.45 (``clkbuf_16``, 1 mm)
-     - 0.48 (``clkinv_16``, 1.4 mm)
-     - 0.47 (``clkinv_16``, 1.4 mm)
-   * - Trunk stages to the tap
-     - 2.39 (three ``clkbuf_16``, 3 mm of wire for a tap 1.5 mm from the pin)
-     - 1.11 (two ``clkinv_16``)
-     - 1.00 (two ``clkinv_16`` of 1.2 mm)
-   * - Tap
-     - 0.47
-     - 0.47 (``clkinv_16``, 12 loads)
-     - 0.27 (``clkinv_16``, 5 loads)
+     - 0.217
+     - 0.217
+     - 0.22
+   * - Root (``clock_root``)
+     - 0.375 (0.31 pF)
+     - 0.371 (0.31 pF)
+     - 0.38 (0.31 pF)
+   * - Spine stage 1 (``clock_spine_1``)
+     - 0.398 (0.30 pF)
+     - 0.422 (0.32 pF)
+     - 0.43 (0.23 pF)
+   * - Spine stage 2 (``clock_spine_2``)
+     - 0.826 (0.37 pF, input slew 0.56 ns)
+     - 0.782 (0.42 pF, input slew 0.53 ns)
+     - 0.48 (0.32 pF, input slew 0.28 ns)
+   * - Tap (``clock_tap_3_behind``)
+     - 0.427 (0.14 pF, 7 loads)
+     - 0.525 (0.13 pF, 7 loads)
+     - 0.38 (0.145 pF, 8 loads)
    * - Balancing stages
-     - 1.18 (five ``clkbuf_8``)
-     - 0.58 (two ``clkbuf_8``)
-     - 0 on the latest branch
-   * - Clock gate
-     - 0.34
-     - 0.35
-     - 0.44
-   * - Levels below the gate
-     - 2.01 (four)
-     - 1.42 (three)
-     - 1.15 (three, 7 loads over 250 um and 200 um, then 11 registers)
-   * - Arrival at the register
-     - 6.95
-     - 4.61
-     - 3.48
+     - 0.659 (one ``clkbuf_8``, 0.20 pF)
+     - 0.643 (one ``clkbuf_8``, 0.18 pF)
+     - 0
+   * - Clock gate (``gate_7_0``)
+     - 0.618 (input slew 0.54 ns)
+     - 0.577 (input slew 0.50 ns)
+     - 0.46 (0.016 pF, input slew 0.22 ns)
+   * - Level 1 below the gate
+     - 0.437 (0.16 pF, 4 loads)
+     - 0.414 (0.14 pF, 3 loads)
+     - 0.35 (0.08 pF)
+   * - Level 2
+     - 0.526 (0.16 pF, 7 loads)
+     - 0.548 (0.20 pF, 8 loads)
+     - 0.39 (0.10 pF)
+   * - Leaf
+     - 0.336 (0.011 pF, SRAM ``clk0``)
+     - 0.372 (0.021 pF, 5 registers)
+     - 0.33 (0.04 pF)
+   * - Wire to the sink
+     - 0.001
+     - 0.001
+     - 0.01
+   * - Not allocated
+     -
+     -
+     - 0.07
+   * - Latest arrival
+     - 4.820 (``clk0`` of the state SRAM in ``g_half[1].g_field[2]``)
+     - 4.872 (``write_data_pin[20]`` of the same memory)
+     - 3.50
+   * - Earliest arrival
+     - 4.011 (``u_output/combine_valid``, column 3)
+     - 4.164 (``u_engine/u_array/syndrome[599]``, column 1)
+     -
+   * - Skew
+     - 0.808
+     - 0.708
+     - 0.46
 
-The old trunk split at the middle of the strip so that every tap had the same wire length, and the branch of column 1 therefore ran 3 mm of wire through four ``clkbuf_16`` to reach a tap 1.5 mm from the pin. The spine runs straight east, so the early taps are early and their branches get the delay stages instead. Balancing stages add delay only to branches that are not the latest, so they cost nothing against the insertion delay once the latest branch carries none.
+The ``core_clk`` budget holds under these conditions:
 
-The budget column is also the bound. The farthest column needs the root, two spine inverters and a tap to cover 3.6 mm, about 1.9 ns, and every register sits behind a clock gate and three levels of fanout, about 1.6 ns, which leaves nothing for margin. A fourth level below a gate (about 0.5 ns), a level that drives more than about 0.15 pF, or a tap with more than about six loads breaks 3.5 ns at the slow corner. On ``cts-18`` the gated branches of the output stage and the decoder core spread over up to 0.7 mm by 0.5 mm, their levels drive 0.15 to 0.35 pF, and they need 1.4 to 1.7 ns below their gate, so the tree reads 4.94 ns at the slow corner. The typical corner meets 3.5 ns with margin (2.67 ns).
+* The spine is a ``clkinv_16`` at the pin and a repeater every 1.2 mm along the middle of the core, and every spine net stays on met3 and met4 from its driver to its last load, with its met3 tracks held through global routing. On both routed runs ``clock_spine_1_net`` left met3 where the spines cross the decoder core (749 of its 1,515 um on met1 and met2 on ``route-14``, 605 of 1,421 um on ``route-15``, between about x = 1,200 and 2,400 um). Its wire then took 0.26 and 0.23 ns, and the second spine stage took 0.826 and 0.782 ns behind 0.56 and 0.53 ns of input slew.
+* The last spine stage may drive 0.32 pF at 0.28 ns of input slew. It carries the four tap inverters of columns 2 and 3 (0.16 pF), which leaves 1.2 mm of net at 0.13 fF/um, and that sets the pitch. The first stage carries the next repeater and column 1's two ``clkbuf_16`` taps (0.06 pF) and may drive 0.23 pF, and the root, with the next repeater and column 0's two taps, 0.31 pF. Those limits would allow 1.35 and 1.45 mm.
+* Each tap's phase is set by its cell, a ``clkinv_16`` on an inverted spine net and a ``clkbuf_16`` on a true one, and not by the pitch. Column 1's taps hang on the true net of the first spine stage and are buffers, but that net reaches them about 0.5 ns before column 3's taps, so they stay inside the budget.
+* A column-3 tap, at the far end of its 1.2 mm segment, drives at most eight loads on about 600 um of net (0.145 pF at the tap nets' 0.19 fF/um). Column 2's taps stand within 0.2 mm of their spine driver, and their shorter input wire allows 0.25 pF. Both runs keep column 3's regions within that (7 and 8 loads). A region that needs more drivers gets a second tap, whose input counts against its spine stage's load (0.041 pF for an inverter).
+* On the latest branch the tap drives the clock gate directly, and each gate drives one ``clkbuf_16`` within about 50 um (0.016 pF).
+* Below each gate there are three levels: the gate's buffer with at most 0.08 pF, level buffers with at most 0.10 pF, and leaves of at most 12 registers within 60 um (0.04 pF). ``u_output/u_gate/gate_7_2`` on ``route-15`` is built so, with 178 registers and its level buffers within about 100 um of each other, and takes 0.339, 0.402 and 0.321 ns, 1.065 ns below its gate. The memory and read gates, whose registers line an SRAM's pin edge, spread their level buffers over 400 to 850 um, load the gate's buffer with 0.14 to 0.28 pF and take 1.30 to 1.52 ns below the gate. Such a gate needs a copy for every 200 um or so of pin edge.
+* Balancing stages go only on branches that are not the latest. The target is the arrival of the latest sink, read with the parasitics that the tree is judged by, and each other branch gets the whole ``clkbuf_8`` stages that keep its own latest sink at or below it. On both runs the latest branch carried one stage of 0.64 to 0.66 ns, which drove 0.18 to 0.20 pF of the tap's wire and handed the gate 0.50 to 0.54 ns of slew.
+* The skew budget is one balancing stage, 0.27 ns (the slowest lightly loaded ``clkbuf_8`` on ``route-15``), and 0.19 ns of spread between the registers of one branch, 0.46 ns in all. On ``route-15`` that spread is at most 0.175 ns below any gate, and 0.104 ns below the gates whose buffer drives at most 0.10 pF.
+
+The tightest line is the second spine stage, which must come down from 0.78 to 0.83 ns to 0.48 ns. Only a ``clock_spine_1_net`` held on met3 gives that: its wire then takes 0.08 ns instead of 0.23 to 0.26 ns, the stage's input slew falls to about 0.28 ns, which is worth about 0.12 ns in the cell, and the stage needs no more than the 0.32 pF that its 1.2 mm segment and four tap inverters come to. The tap's line rests on the same condition, since its input wire and slew come from ``clock_spine_2_net``. No routed run has yet kept ``clock_spine_1_net`` on met3 across the decoder core. At the typical corner both runs already meet both limits (``core_clk`` at 2.649 and 0.528 ns on ``route-14``, 2.686 and 0.473 ns on ``route-15``).
+
+.. list-table:: ``hclk`` at ss
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage
+     - ``route-14``, ``signoff-11`` (ns)
+     - ``route-15``, ``signoff-12`` (ns)
+     - Budget (ns)
+   * - Port to the root's input
+     - 0.216
+     - 0.216
+     - 0.22
+   * - Root (``bus_clock_root``)
+     - 0.341 (0.25 pF)
+     - 0.334 (0.24 pF)
+     - 0.34 (0.25 pF)
+   * - Spine stage 1 (``bus_clock_spine_1``)
+     - 0.400 (0.38 pF)
+     - 0.360 (0.36 pF)
+     - 0.40 (0.24 pF)
+   * - Spine stage 2 (``bus_clock_spine_2``)
+     - 0.714 (0.26 pF, input slew 0.56 ns)
+     - 0.802 (0.30 pF, input slew 0.65 ns)
+     - 0.40 (0.24 pF, input slew 0.30 ns)
+   * - Tap (``bus_clock_tap_3``)
+     - 0.255 (0.029 pF)
+     - 0.422 (0.034 pF, input slew 0.49 ns)
+     - 0.26 (0.06 pF)
+   * - Branch driver (``bus_clock_branch_3``)
+     - 0.239 (0.009 pF)
+     - 0.255 (0.008 pF)
+     - 0.26 (0.02 pF)
+   * - Level 1 (``clkbuf_0_bus_clock_branch_3``)
+     - 0.289 (0.056 pF)
+     - 0.290 (0.058 pF)
+     - 0.30 (0.06 pF)
+   * - Level 2
+     - 0.518 (0.23 pF, 13 loads)
+     - 0.526 (0.235 pF, 13 loads)
+     - 0.44 (0.15 pF)
+   * - Leaf
+     - 0.446 (0.058 pF, 12 registers)
+     - 0.457 (0.055 pF, 12 registers)
+     - 0.40 (0.06 pF)
+   * - Wire to the sink
+     - 0.005
+     - 0.002
+     - 0.01
+   * - Not allocated
+     -
+     -
+     - 0.47
+   * - Latest arrival
+     - 3.423 (``u_status/copy[23]``)
+     - 3.665 (``u_status/copy[141]``)
+     - 3.50
+   * - Earliest arrival
+     - 3.193 (``u_front_end/write_address[9]``, column 0)
+     - 3.183 (``u_front_end/phase_write``, column 0)
+     -
+   * - Skew
+     - 0.230
+     - 0.482
+     - 0.32
+
+``hclk`` has no clock gate. Its spine follows the same rules as ``core_clk``'s, and each tap drives one ``clkbuf_16`` branch driver, below which the tree builder builds three levels. Its spine nets carry at most two taps and, held on met3, come to 0.20 to 0.24 pF, within the limits in the table, and the budget leaves 0.47 ns unallocated. The builder's levels must drive at most 0.06, 0.15 and 0.06 pF, while on both runs its middle level drove 13 leaves on 0.23 pF and took 0.52 ns. Balancing follows the same rule against ``hclk``'s own latest branch, and the skew budget is one ``clkbuf_8`` (0.23 ns) and the 0.09 ns spread of column 3's tree on ``route-15``. On ``route-15`` the skew rose to 0.482 ns because column 3's branch arrived 0.24 ns later than on ``route-14``, on the second spine stage and the tap's input wire, while column 0's balanced branch did not move. The tightest line is again the second spine stage, 0.714 and 0.802 ns against 0.40 ns, behind the met1 and met2 runs of ``bus_clock_spine_1_net`` (331 um on ``route-14``, 917 um on ``route-15``).
 
 Every ``core_clk`` and ``hclk`` net that drives a clock buffer, inverter or clock gate, from the root to the last buffer, is a trunk net. Trunk nets are routed on met3 and met4 at double width and double spacing by a non-default rule. A project script lists every trunk wire with its layer, width and spacing on the routed database, and fails on any wire outside that rule beyond pin access. Another reads the slew at every clock-tree pin at each corner and mode and fails above 0.5 ns.
 

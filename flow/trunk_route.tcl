@@ -113,7 +113,7 @@ proc route_trunk_first {args} {
   close $output
   read_global_route_segments $segments
   flow_global_route -start_incremental
-  flow_global_route -end_incremental
+  flow_global_route -end_incremental -allow_congestion
   puts "Trunk route: trunk routes restored"
 }
 
