@@ -25,8 +25,8 @@ if {![info exists ::env(GRT_FINAL_SLEW_REPAIR)] || $::env(GRT_FINAL_SLEW_REPAIR)
   estimate_parasitics -global_routing
   puts [format "Final slew repair: %d slew and %d capacitance violations before" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  global_route -start_incremental
   repair_design_helper
+  global_route -start_incremental
   source $flow_scripts/padding.tcl
   detailed_placement
   global_route -end_incremental -congestion_report_file \
