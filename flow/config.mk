@@ -162,6 +162,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # repairs only what the last left, and detailed routing runs again only on those nets.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 6
 
+# Repair slew on the global routes as they finally stand, in the detailed-route stage's session
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_slew_repair.tcl
+
 # Connect the supplies of the cells that routing adds, its antenna diodes among them
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
