@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it, and a fifth (W1 to W6) from the records of release 1.1 and ``route-15``. The last set (P1 to P14) comes from one reviewer who had only the requirements and the changed clock plan with its stage budget; nothing was run for it. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,36 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - Confirmed. The table and the status now come from the release run of release 1.1 alone.
      - ``README.rst`` against the release run's records.
+   * - W1
+     - ``route-15`` ends SIGNOFF FAIL with 25 checks passed against 29 for release 1.1. Its setup miss (-0.085 ns at the syndrome array's read port, the capture clock 0.52 ns ahead at global route) and its lower hold margin (+0.017 ns at ff against +0.052 ns) came with the new placement and were not traced, and the tie-cell fix had not been run.
+     - high
+     - Confirmed. The failing path's selected and aligned bits stood 1.4 mm apart against 0.6 mm on ``route-14``, over the same band of the array, and the last 207 um to the register ran through three long-wire buffers (0.84 ns); the next endpoint had +0.315 ns. The timing-driven placer gives the read port no weight, since with ideal clocks it has 1.6 ns to spare. The read row registers now take an early clock from their branch drivers' nets (about 0.5 ns). The 12 slew pins on two nets came from routes made after the last slew repair, which now runs again in the detailed-route stage, and the ``addr1`` pins ended on two-drive buffers, which that repair upsizes. Antenna repair after detailed routing gets six rounds. The hold margin rose to +0.073 ns without a change aimed at it.
+     - ``route-18``: ``signoff-13`` passes every check but record (setup +0.433 ns, hold +0.073 ns, no slew, capacitance or antenna miss), and ``signoff-14`` on the recorded commit had not ended when this was written (``runs/signoff.rst``, Eighth pass). The early clock loads one branch net, and 11 clock-tree pins are over 0.5 ns at tt, which release 1.1 met. Open.
+   * - W2
+     - On ``route-14``'s latest path the root and the two spine stages take 2.1 ns of 5.78 ns at global route, each driving 0.40 to 0.48 pF, and seven passes kept that spine. ``core_clk`` reads 4.820 ns at ss against 3.5 ns.
+     - high
+     - Confirmed. The specification's budget is now derived stage by stage from ``route-14`` and ``route-15`` with sign-off's extraction and fitted stage delays. It closes at 3.43 ns for ``core_clk`` only with the first spine net kept on met3 across the decoder core, where both runs have it on met1 and met2 for 605 to 749 um and the second stage takes 0.78 to 0.83 ns against 0.48 ns. Its review gave P1 to P14. The spine was not rebuilt; the trunk-first route that holds its tracks was run as the trial of P2 (W4). Open.
+     - ``clk-s9-1`` (``runs/clock_tree.rst``, Eighth pass), ``route-s9-1``.
+   * - W3
+     - The three trunk attempts aimed at 132 global-route guides away from the pins; none aimed at the 1,138 met1 and met2 wires within 7 um of a pin, which the detailed router makes to reach them.
+     - high
+     - Confirmed. Routed alone on ``route-15``'s placement, with every other signal net removed, the trunk still left 218 wires beyond pin access on the 308 nets that the report's walk finds there, so most of these wires come from the pins and the rule rather than from congestion. Padding the 2,197 trunk cells by two sites a side gave 234. Vias inside the pins (li1 to met2, and li1 to met1) left the clock gates' clock pins without an access point. Local trees with 24 registers a leaf and 16 loads a level cut the trunk nets from 535 to 482, but their trunk-only route stopped on a database error. Open.
+     - ``trk-s9-0``, ``trk-s9-2``, ``trk-s9-via``, ``trk-s9-fewer`` (``runs/routing.rst``, Ninth pass).
+   * - W4
+     - ``TRUNK_ROUTE_FIRST`` was turned off on the violation count after the first detailed-routing iteration, which does not predict where the router ends, and it was never run to the end.
+     - medium
+     - Confirmed in part. ``route-s9-1`` routes ``cts-s9-2``'s tree with the trunk first on three threads; global routing needed ``-allow_congestion`` on its incremental pass too (11 overflows), and detailed routing went 73,021, 37,972 and 34,680 violations in its first iterations against 50,980, 22,093 and 19,975 on ``route-18``. It had not ended when these records were written. Open.
+     - ``route-s9-1`` (``runs/routing.rst``, Ninth pass).
+   * - W5
+     - 246 of the 266 ``hclk`` registers lie 2.2 to 3.6 mm east, ``hclk`` insertion rose to 3.665 ns at ss on ``route-15``, and nine register clock pins are over 150 ps at tt.
+     - medium
+     - Confirmed, with the reason from ``route-15``'s database: 197 are the status crossing's copies, whose inputs come from the output stage's counters in its fence, so the registers stay beside it. The nine clock pins were on one builder leaf with a 400 um wire; the leaf split, which had been left out with the local trees, now runs on ``hclk``'s trees.
+     - ``route-18``: ``hclk`` at 3.447 ns and 0.273 ns at ss, no tree pin over 0.5 ns at any corner, and every register clock pin under 150 ps at tt (126.2 ps worst).
+   * - W6
+     - CI takes 1,370 s, 170 s over its 20-minute aim.
+     - medium
+     - Confirmed. The function checks now run beside synthesis and global placement, and the early sign-off run beside the placed-design and floorplan checks, with all eight steps kept. A failing step, in the background or not, still fails CI (checked with stand-in commands).
+     - ``ci-8``: 963 s on eight threads, every step passed.
    * - P1
      - The changed clock plan holds only the spine nets on met3, and names no width or spacing, while every net from the root to the last buffer is a trunk net under the double-width, double-spacing rule. Hundreds of such nets below the taps would compete for met3 and met4, and the budget's wire figures would not hold under the rule.
      - high

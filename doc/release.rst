@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the Toccoa-LDPC decoder is commit f7de397. Against release 1.1 it places the state macros 0.6 um above a line of the global-route grid, clears the strip below the state row after global placement but leaves the cells on macro pins, buffers each shared SRAM input, keeps 30% of the capacitance limit in hand, splits ``scan_en`` before global placement, clocks the syndrome array's read row registers about 0.5 ns early from their branch drivers' nets, splits slow leaves of ``hclk``'s built trees, repairs slew and timing again at the start of detailed routing with a ``buf_4`` at least on every SRAM input, and allows six antenna rounds after detailed routing. The RTL, the outline, the limits and the targets are those of release 1.0.
+
+Release run
+~~~~~~~~~~~
+
+``route-18`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of commit f7de397 with ``build/`` empty and the locked limits beside it. It took 2 hours 37 minutes: the flow 2 hours 3 minutes (detailed routing 67 minutes), then sign-off and the layout checks. Its sign-off run ``signoff-13`` ended with **SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults**. Every check of the design passed: setup +0.433 ns at ss and hold +0.073 ns at ff at worst, no slew, capacitance or antenna miss, routing, DRC and LVS clean, register clock pins at 126.2 ps at worst at tt, and port-register skew of 0.415 ns on ``core_clk`` and 0.194 ns on ``hclk`` at ss. The record check failed because ``runs/signoff.csv`` at f7de397 held ``route-15``'s figures, which three of ``route-18``'s figures left: setup slack (+0.433 against -0.085 ns), wire length (4.39 against 4.54 m) and excepted endpoints (1,586 against 1,556).
+
+Commit 709c3ed records ``route-18``'s figures (``record-4``) and changes no input of the flow. ``signoff run`` of that commit on ``route-18``'s own database, ``signoff-14``, had not ended when this was written. No clean ``make signoff`` of 709c3ed was run.
+
+The layout checks of ``route-18``: scan shift passes on all eight chains (5,997 flops) and the four-state run passes. The clock report fails at ss on ``core_clk`` (insertion 4.998 ns, skew 1.008 ns, 17 tree pins over 0.5 ns) and at tt (11 tree pins over 0.5 ns, up to 0.560 ns), and passes at ff; ``hclk`` meets every target at every corner (3.447 ns and 0.273 ns at ss). The trunk report fails with 1,446 wires on 535 trunk nets. Against release 1.1 this gives back the clock-tree slew at tt, which release 1.1 met: ten of the 11 pins are on ``clock_branch_4_1``'s net, which the read row registers' early leaves load.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``handoff-4`` is ``make handoff`` and ``make handoff-spoil`` on ``route-18``'s own database, in its checkout, on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Check in ``handoff-4``
+   * - ``ldpc_decoder.gds``, with the SRAM layouts merged in
+     - PASS: read with KLayout, 474 cells, the outline from (0, 0) to (4,140.0, 1,191.36) um, and both SRAM layouts merged with shapes on 39 layers
+   * - ``ldpc_decoder.lef``, abstract with pins, met5 supply pins and obstructions on met1 to met4
+     - PASS: read into OpenROAD with the three models, 232 pins, ``VDD`` and ``VSS`` each on 43 met5 straps, obstructions on met1 to met4
+   * - ``ldpc_decoder_ss_100C_1v60.lib``, ``ldpc_decoder_tt_025C_1v80.lib``, ``ldpc_decoder_ff_n40C_1v95.lib``, timing models in function mode
+     - PASS at every corner: 527 port figures compared with the routed block's own timing, largest difference on the setup requirement of ``out_ready``, 0.108 ns at ss_100C_1v60, 0.069 ns at tt_025C_1v80 and 0.052 ns at ff_n40C_1v95
+   * - ``ldpc_decoder.v`` and ``ldpc_decoder.pg.v``, final netlists without and with supply pins
+     - PASS: each links in OpenSTA (51,231 cells without supply pins) and reads both boundary constraint files
+   * - ``ldpc_decoder_ss_100C_1v60.spef``, ``ldpc_decoder_tt_025C_1v80.spef``, ``ldpc_decoder_ff_n40C_1v95.spef``
+     - Written by the kit's extraction rules per corner, each in a session of its own, and read by the model and port-timing sessions
+   * - ``ldpc_decoder_func.sdc`` and ``ldpc_decoder_shift.sdc``, boundary constraints of each mode
+     - PASS: each reads cleanly on the final netlist, with 2 clocks and 458 port delays
+
+``make handoff-spoil`` spoiled each kind of view once (``tests/cases/handoff_spoils.txt``) and caught all 6.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts. None is a sign-off check.
+
+* Clock insertion delay and skew at ss: ``core_clk`` at 4.998 ns and 1.008 ns against 3.5 ns and 0.6 ns. About 0.5 ns of the skew is the read row registers' early clock. Both clocks meet them at tt and ff, and ``hclk`` at ss.
+* Clock-tree slew: 17 ``core_clk`` pins over 0.5 ns at ss and 11 at tt.
+* Trunk wiring: 1,446 met1 and met2 trunk wires beyond pin access on 535 trunk nets.
+
 Release 1.1
 -----------
 

@@ -642,3 +642,52 @@ What stays open:
 * The tree has 624 ``clkbuf_8`` balancing stages against 201 on ``route-14``, and 243 clock gate drivers against 44 (86 of them for the decoder core's gate). Their clock power has not been estimated, and each gate's enable now fans out to every copy.
 * The register clock pins against 150 ps at tt were not read on these trees. Leaves of 120 um met it on ``cts-13``.
 * Antenna violations left after the global-route hook rose from 6 to 15. Detailed routing repairs them, but that has not run.
+
+Eighth pass: the read port's launch, hclk's leaves, and a budget from measured stages
+------------------------------------------------------------------------------------
+
+``route-15`` missed setup at one endpoint, ``u_engine/u_array/unsatisfied[153]`` (-0.085 ns at ss), and the next endpoint had +0.315 ns. The path starts at ``u_engine/u_control/read_row[9]``, fans out through five buffer levels to the select pins of the read port's ``mux4`` cells, and ends at a register 207 um from its ``aligned`` bit behind three long-wire buffers that placement repair had inserted (0.84 ns). The launch clock arrived at 4.26 ns and the capture clock 0.40 ns earlier (0.52 ns at global route). The read row registers' own inputs had 4.78 ns of setup slack, and the paths out of the unsatisfied registers had 4.81 ns.
+
+``flow/clock_early.tcl`` now takes the 16 read row registers off their local trees and hangs them on leaves of their own, built the way the local trees build theirs, straight on their branch driver's net (``CLOCK_EARLY_SINKS``). That skips the local tree's upper level and leaf, about 0.5 ns at ss. Hold repair after the tree sees the earlier launch. ``cts-s9-2`` built the tree stage from ``route-15``'s placed database with it: 9 and 7 registers of ``clock_branch_4_0`` and ``clock_branch_4_1`` went onto 6 and 3 leaves, and 5 local tree buffers left without loads were removed. The stage's setup repair found 15 endpoints with violations against 100 on ``route-15``, and hold repair found 137 endpoints (worst -0.757 ns at a reset synchronizer) against 136 and inserted 132 buffers against 131. The early registers become the earliest sinks of ``core_clk``, so the clock report's skew counts the 0.5 ns.
+
+Nine register clock pins were over 150 ps at tt on ``route-15``, all on one leaf of ``hclk``'s tree (``clkbuf_1_1__f_bus_clock_branch_2``), which drove 9 registers on 0.16 pF with a 400 um wire to ``u_front_end/hrdata[8]``. The tree builder still builds ``hclk``'s trees, and ``flow/clock_leaf_split.tcl`` had been left out together with the local trees of ``core_clk``, whose buffers it passes over by name anyway. It now runs always. On ``cts-s9-2`` it split one leaf.
+
+``hclk``'s registers lie at the east end, not by the bus port on the west edge. Their placement on ``route-15``'s database, with the median x of the logic on their inputs and outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - x at 5%, 50%, 95% (um)
+     - Inputs from x (um)
+     - Outputs to x (um)
+   * - ``u_status``
+     - 197
+     - 3,290, 3,497, 3,607
+     - 3,348
+     - 3,505
+   * - ``u_front_end``
+     - 50
+     - 52, 3,162, 3,304
+     - 3,299
+     - 2,292
+   * - ``u_config``
+     - 9
+     - 2,951, 3,016, 3,117
+     - 3,004
+     - 3,064
+   * - ``u_registers``
+     - 8
+     - 2,749, 2,987, 3,147
+     - 2,988
+     - 3,000
+   * - ``u_bus_reset``
+     - 2
+     - 26, 34, 34
+     - 29
+     - 44
+
+197 of the 266 are the status crossing's copies, whose inputs are the output stage's counters inside its fence in the east corner. The read multiplexer and the bus registers follow them. Placed by the bus port, the crossing would carry 197 paths across the 3.3 mm strip in place of the 88 bus ports' wires, so the registers stay beside the output stage, and ``hclk``'s spine has to reach them.
+
+The specification's clock tree budget is now derived from the stages of ``route-14`` and ``route-15`` as extracted by sign-off, with fitted stage delays (``clk-s9-1``, a probe of OpenSTA on each run's routed database and sign-off's SPEF at ss). It sums to 3.43 ns for ``core_clk`` and 3.03 ns for ``hclk`` and shows which stage is over on each run. The tightest line of both is the second spine stage, which needs the first spine net kept on met3 across the decoder core. The plan change was read by one reviewer who had only the requirements and the changed plan; the 14 findings are in the design review (P1 to P14). A tree rebuilt to the budget was not built in this pass. The trunk-first route that holds the spine's met3 tracks is the trial of P2 (``routing.rst``, Ninth pass).

@@ -188,3 +188,19 @@ The worst setup endpoint is the same register group in both (``u_engine/u_array/
    ci: 8 passed, 0 failed in 1830 s
 
 CI still misses its 20-minute aim on three threads. With ``ci-6``'s eight-thread times for the other steps and this global placement, it would take about 23 minutes. Not checked: global placement on eight threads, since these runs had three CPUs. The ``global_placement`` command took 1,720 s on eight threads in ``ci-6`` against 1,570 s on three in ``ci-4``, and the resizer's incremental timing spent many of its samples in the thread pool's ``sched_yield``, so more threads may not help this stage. No global placement log without the fence is kept, so the time ``route-9`` took (13 minutes) was not compared phase by phase. The floorplan stage's setup repair (``repair_timing`` on the unplaced netlist, 222 s in ``ci-6``) is the next largest step of CI's flow.
+
+Timing-driven weights
+---------------------
+
+``route-15`` missed setup by 0.085 ns at one endpoint of the syndrome array's read port, and its read port spread further than ``route-14``'s: the selected bit of the failing path stood at x = 701 um and its aligned bit at 2,118 um, against 1,455 and 2,036 um on ``route-14``. Both runs spread the array over the same band, x = 704 to 2,506 um and y = 577 to 857 um for 90% of its 16,545 cells, so the longer path is where the placer happened to put these bits, not a different shape.
+
+Global placement is timing-driven, but every run since ``route-11`` logs ``GPL-0106 Timing-driven: worst slack -1.2499999e-08`` in both of its timing-driven iterations. ``gp-s9-1`` repeated the stage from ``route-15``'s ``3_2_place_iop.odb`` on four threads with ``-timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20`` in place of the defaults (1.9 and 10), and placed every cell exactly where ``route-15`` had. ``gp-s9-2`` ran the stage again with the placer's timing debug output, which prints each weighted net's slack and weight:
+
+.. code-block:: text
+
+   nets weighted in the first iteration      38,756
+   worst slack of a weighted net             +0.044 ns (u_output, weight 1.63)
+   slack at the 10th percentile              +2.41 ns
+   read port nets of u_engine/u_array        +1.63 ns, weight 1.21
+
+With ideal clocks and the cells still bunched at an overflow of 0.63, the read port has 1.6 ns to spare, and it only becomes critical once the tree's skew and the final wire lengths are in. The weights are scaled against the -12.5 ns of a net that the debug output does not list, so the heaviest weight any listed net gets is 1.63 of 1.9. Which net that is was not found. Raising the weights is therefore no lever on the read port, and the setup miss was taken up in the clock tree instead (``clock_tree.rst``, Eighth pass).

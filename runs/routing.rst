@@ -411,3 +411,90 @@ The seven ``addr1`` pins have a third cause. Their read address registers sit at
 The 20 write data nets with long guides in both are the ``din0`` pins of the two ``g_flipped`` memories, which lane registers drive directly from the core.
 
 The flow now places the state macros 0.6 um above the line (``flow/floorplan.tcl``). After global placement, ``flow/state_row_clear.tcl`` lifts every cell out of the strip and the channels to just above the row (653 to 697 cells in the runs below), and ``flow/macro_registers.tcl`` then moves the write port's registers back to their pins. A placement blockage over the strip was tried first (``el-1``), but the placer counted its area against the output stage's fence as well, and placement diverged (GPL-0305). After scan stitching, ``flow/macro_pin_drivers.tcl`` puts a ``buf_4`` at each macro input whose net has other loads, 213 to 218 of them. Repair keeps capacitance to 70% of each limit (``CAP_MARGIN``), from the ratio above.
+
+Ninth pass: nets routed again after the last repair
+---------------------------------------------------
+
+``route-15`` left 15 slew pins at ss besides the 24 write mask pins of the lifted tie cells. Twelve of them lie on two nets, and a probe read each against its guide in ``route.guide``, which the global-route stage writes before ``flow/global_route_done.tcl`` runs, and in the final ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (pins over the limit)
+     - Driver
+     - Span (um)
+     - Guide before the hook (um)
+     - Final guide (um)
+     - Routed (um)
+   * - ``net21339``, D of ``read_address_pin[4]`` of ``g_half[1].g_field[1]`` (5, 1.730 ns)
+     - ``buf_6``
+     - 583
+     - 704
+     - 2,249
+     - 2,079
+   * - ``net20541``, D of ``u_c0/write_data_pin[28]`` and ``u_syndrome/entry_column[28]`` (6, 1.667 ns)
+     - ``buf_6``
+     - 615
+     - 2,256
+     - 2,256
+     - 2,230
+
+The first net was short until the hook's antenna round put two diodes on it. The round routes each repaired net again, and this one went round the state row. The second had its long route already when the hook began, after the incremental routes that follow the stage's timing repair, which also removed 43 buffers. The stage's slew repair runs before both, so neither was seen. The three ``addr1`` pins (0.152 to 0.166 ns against 0.15 ns) end on two-drive buffers, ``clkbuf_2`` for ``addr1[5]`` of ``g_half[0].g_field[1]``, behind five buffers from the register.
+
+The first fix ran slew repair again at the end of the hook, after the antenna round. ``route-17`` (commit 3120142) and ``route-17b`` (eeaa84e, the repair moved ahead of the incremental route as the stage itself orders it) both stopped there with ``EST-0104 inconsistent parasitics state``. Probes on ``route-15``'s global route showed that any database edit outside the resizer, such as a diode connected by hand, leaves the estimator in a state that a fresh ``estimate_parasitics -global_routing`` does not clear, so the resizer cannot run again in the session of an antenna round.
+
+The repair now runs in the detailed-route stage's own session (``flow/route_slew_repair.tcl``, ``PRE_DETAIL_ROUTE_TCL``): pin access, slew repair on the global routes as they stand, timing repair, a ``buf_4`` at least on every SRAM input, the incremental route, and the antenna round again. ``rsr-1`` and ``rsr-3`` ran it on ``route-15``'s ``5_1_grt.odb`` on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the global-route estimate
+     - Before
+     - After slew repair
+     - After timing repair
+   * - Slew pins over the limit
+     - 56
+     - 30
+     - 23
+   * - Setup WNS (ns)
+     - -0.58
+     - -0.89
+     - -0.10
+   * - Hold WNS (ns)
+     - -0.02
+     - -0.02
+     - +0.05
+
+Slew repair resized 394 cells and added 140 buffers, and the SRAM inputs took 34 ``buf_4`` upsizes. ``net20541`` was split by a new buffer. ``net21339`` kept its driver and gained one load, a diode, so the probe did not show it repaired. The step adds the pin access pass again (3 minutes on twelve threads) and about 5 minutes of repair.
+
+``route-15``'s three antenna rounds after detailed routing went from 173 nets to 16 and then 3, and stopped with those 3 left; ``route-14``'s third round had cleared its last 2. The flow now allows six rounds, each of which routes only the nets that the last left.
+
+On ``route-18``, the release run of this pass, the repair at the start of detailed routing read 66 slew pins at the estimate and left 11, upsized 90 SRAM input drivers and ended at -0.04 ns of setup. Detailed routing converged in 67 minutes on twelve threads, and the antenna rounds went from 143 nets to 9, 3 and none. Sign-off found no slew, capacitance or antenna miss at any corner; the worst SRAM address pin reads 0.110 ns at ss against 0.15 ns (``signoff.rst``, Eighth pass).
+
+The trunk's pin connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three quarters of the trunk report's failing wires lie within 7 um of a pin of their net. To tell the pins' own geometry from the congestion around them, ``trk-s9-0`` removed every signal net but the 535 trunk nets from ``route-15``'s global route, routed the trunk again globally and then in detail, alone, on one thread, and ran the trunk report on the result. With the leaf nets gone, the report's walk from the clock pins finds 308 trunk nets, which are the comparison's basis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change
+     - Wires beyond pin access
+   * - ``trk-s9-0``
+     - as placed
+     - 218
+   * - ``trk-s9-2``
+     - the 2,197 cells on trunk nets padded by two sites a side and legalized
+     - 234
+   * - ``trk-s9-via``
+     - vias allowed inside the pins, li1 to met2, then li1 to met1
+     - not routed: no access point for the clock gates' ``CLK`` pins (DRT-0073)
+   * - ``trk-s9-fewer``
+     - local trees of 24 registers a leaf and 16 loads a level (482 trunk nets)
+     - not routed: ``ORD-2008`` before routing
+
+Even alone the trunk needs met1 and met2 runs beyond 1.5 um at its pins, such as a 5.9 um met1 run on ``clock_spine_1_net``, and room around the cells does not shorten them. The rule's 0.6 um width and spacing on met3 leave few legal landing points above a cell's pin, and the wide inverters' pins are long. The 1.5 um of pin access in the specification is not met by this router on these cells, and no attempt of this pass changed that.
+
+``route-s9-1`` ran the trunk-first route (``TRUNK_ROUTE_FIRST=1``) on ``cts-s9-2``'s tree, on three threads, to judge it at the end of detailed routing rather than after the first iteration. Its global route left 11 overflows, and the incremental pass that puts the trunk's routes back now allows congestion as the main pass does (``flow/trunk_route.tcl``). Detailed routing left 73,021, 37,972 and 34,680 violations after its first three iterations, against 50,980, 22,093 and 19,975 on ``route-18``, and had not ended when these records were written, so its trunk report, DRC and timing are not known.

@@ -798,5 +798,176 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``README.rst``, Building and testing
+   * - route-16
+     - ``make signoff NUM_CORES=7 FLOW_CPUS=0-6`` on a clean checkout of 3fc7e3a (main with the tie-cell fix); stopped in global routing after 36 minutes to give its threads to ``route-17``, which carries a fix for each of ``route-15``'s misses
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``signoff.rst``, Eighth pass
+   * - record-3
+     - ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained`` on ``route-15``'s build, which wrote ``signoff.csv`` from its figures (setup -0.085 ns, cell area 647,427 um2, wire 4.54 m, 1,556 excepted endpoints)
+     - -0.085
+     - -
+     - 0.017
+     - -
+     - -
+     - 2,360,779
+     - ``signoff.rst``, Eighth pass
+   * - gp-s9-1
+     - Global placement alone from ``route-15``'s ``3_2_place_iop.odb``, four threads, with timing-driven net weights of up to 5 on 20% of the nets: every cell placed where ``route-15`` placed it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``placement.rst``, Timing-driven weights
+   * - gp-s9-2
+     - As gp-s9-1 with the committed weights and the placer's timing debug output, stopped after the first timing-driven iteration: weighted nets' slacks from +0.044 ns, read port nets at +1.63 ns, the worst slack of -12.5 ns on a net that the output does not list
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``placement.rst``, Timing-driven weights
+   * - cts-s9-2
+     - Tree stage of commit 3120142 (early clock for the read row registers, leaf splitting on ``hclk``'s trees) from ``route-15``'s placed database, three threads: 16 registers on 9 early leaves, 1 ``hclk`` leaf split; 15 setup endpoints for repair against 100 on ``route-15``, 132 hold buffers
+     - 0.01
+     - -
+     - 0.05
+     - -
+     - -
+     - -
+     - ``clock_tree.rst``, Eighth pass
+   * - route-17
+     - ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 3120142: stopped in the global-route stage's hook with ``EST-0104 inconsistent parasitics state`` when the final slew repair started after the antenna round; the stage's own timing repair had left -0.112 ns against -0.442 ns on ``route-15``
+     - -0.112
+     - -
+     - 0.020
+     - -
+     - not run
+     - -
+     - ``routing.rst``, Ninth pass
+   * - route-17b
+     - route-17 continued from its clock-tree database at eeaa84e, the repair ahead of the incremental route: stopped with the same error
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``routing.rst``, Ninth pass
+   * - rsr-1, rsr-3
+     - ``flow/route_slew_repair.tcl`` alone on ``route-15``'s ``5_1_grt.odb``, eight threads: slew pins at the estimate 56 to 23, setup -0.58 to -0.10 ns, hold -0.02 to +0.05 ns, 34 SRAM input drivers upsized (rsr-1 without the timing repair and upsizing: 30 pins, -0.89 ns)
+     - -0.10
+     - -
+     - 0.05
+     - -
+     - -
+     - -
+     - ``routing.rst``, Ninth pass
+   * - clk-s9-1
+     - OpenSTA on the routed databases of ``route-14`` and ``route-15`` with their sign-off SPEFs at ss, one thread: latest and earliest clock paths of both clocks stage by stage, and stage delay fits for the budget
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``clock_tree.rst``, Eighth pass
+   * - trk-s9-0, trk-s9-2
+     - The trunk's 535 nets routed alone on ``route-15``'s global route, every other signal net removed, one thread; the trunk report's walk finds 308 trunk nets there and 218 wires beyond pin access as placed, 234 with the 2,197 trunk cells padded by two sites a side
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``routing.rst``, Ninth pass
+   * - trk-s9-via
+     - As trk-s9-0 with vias allowed inside the pins, from li1 to met2 and from li1 to met1: the router found no access point for the clock gates' clock pins (DRT-0073) either way
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``routing.rst``, Ninth pass
+   * - trk-s9-fewer
+     - Tree stage from ``route-15``'s placement with 24 registers a leaf and 16 loads a level (482 trunk nets against 535), its global route, and the trunk routed alone: stopped on ``ORD-2008 unknown master term type`` before routing
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``routing.rst``, Ninth pass
+   * - route-s9-1
+     - ``cts-s9-2``'s tree routed with ``TRUNK_ROUTE_FIRST=1`` on three threads: global routing left 11 overflows, so its incremental pass needed ``-allow_congestion`` too; detailed routing 73,021, 37,972 and 34,680 violations in its first three iterations, not ended when these records were written
+     - -
+     - -
+     - -
+     - 11
+     - not run
+     - -
+     - ``routing.rst``, Ninth pass
+   * - route-18
+     - Release run of release 1.2: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of f7de397 with ``build/`` empty: flow 2 h 3 min, detailed routing 67 min with four antenna rounds (143, 9, 3, none), all in 2 h 37 min
+     - 0.433
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 2,355,259
+     - ``signoff.rst``, Eighth pass
+   * - signoff-13
+     - Sign-off of route-18 in its ``make signoff``: SIGNOFF FAIL, 29 passed, failed only record (setup, wire length and excepted endpoints against ``route-15``'s record); lock passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``signoff.rst``, Eighth pass
+   * - record-4
+     - ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained`` on route-18's build, which wrote ``signoff.csv`` (commit 709c3ed)
+     - 0.433
+     - -
+     - 0.073
+     - -
+     - -
+     - 2,355,259
+     - ``signoff.rst``, Eighth pass
+   * - signoff-14
+     - ``signoff run`` of commit 709c3ed on route-18's build, ten threads: not ended when this was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff.rst``, Eighth pass
+   * - handoff-4
+     - ``make handoff`` and ``make handoff-spoil`` on route-18's own database, two threads: every view's check passes, model differences up to 0.108 ns on ``out_ready`` setup, 6 of 6 spoils caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/release.rst``, Release 1.2
+   * - ci-8
+     - ``.ci/run`` on a clean clone of f7de397 with the steps in parallel, empty HOME, ``NUM_CORES=8`` on CPUs 0 to 7 beside signoff-13: all 8 steps pass in 963 s, synthesis to global placement 781 s with the function sign-off (210 s) beside it, early check 157 s beside the other two
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``, Building and testing
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

@@ -388,3 +388,79 @@ Routing, DRC, LVS, equivalence, the gate-level runs, the grid and IR drop pass. 
 * Nets to registers at macro pins that are fed from the core (``read_address_pin[4]`` of ``g_half[1].g_field[1]`` at 1.730 ns through the channels of the state row, a write data register of the channel memory ``u_c0`` at 1.667 ns) and one syndrome register.
 
 The other misses came with the new placement. The setup miss is the syndrome array's read port (above), the three antenna nets remained after the third round, and the nine register clock pins at tt and ``hclk``'s later insertion follow from the bus clock's branch trees, which the tree builder makes below the branch drivers. None of them was traced further in this pass. Since the run is worse than release 1.1's on setup, antenna and the clocks, it did not become release 1.1, and its figures were not recorded in ``signoff.csv``. The layout checks ran after sign-off: the clock report fails at ss as above and passes at tt and ff, the trunk report fails with 1,472 wires, and scan shift (8 of 8 chains, 5,997 flops, 149 s) and the four-state run pass. ``make signoff`` exited with an error, as it must while any of them fails.
+
+Eighth pass: release 1.2
+------------------------
+
+This pass aimed one fix at each of ``route-15``'s misses: an early clock for the read row registers (setup), slew and timing repair again at the start of detailed routing with a ``buf_4`` at least on every SRAM input (slew), six antenna rounds after detailed routing (antenna), leaf splitting on ``hclk``'s built trees (register clock pins at tt), and the tie cells left on the write mask pins (``clock_tree.rst``, Eighth pass; ``routing.rst``, Ninth pass). ``route-16``, a clean run of main with the tie-cell fix alone, was stopped in global routing to give its threads to the candidate. The candidate's first two starts, ``route-17`` and ``route-17b``, stopped in the global-route stage's hook, where the final slew repair first ran, and the repair moved to the detailed-route stage.
+
+``route-18`` is the release run: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of commit f7de397 with ``build/`` empty. Global routing had no overflow. The repair at the start of detailed routing read 66 slew pins at the global-route estimate and left 11, upsized 90 SRAM input drivers, and ended at -0.04 ns of setup and +0.05 ns of hold at the estimate. The router converged to no violation in 67 minutes, and the antenna rounds went from 143 nets to 9, 3 and none. Its sign-off run ``signoff-13`` ended with **SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults**, with the lock check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-15`` (``signoff-12``)
+     - ``route-18`` (``signoff-13``)
+   * - Setup WNS, func ss (ns)
+     - -0.085
+     - +0.433
+   * - Hold WNS, ff (ns)
+     - +0.017
+     - +0.073
+   * - Slew pins at ss, tt, ff
+     - 39, 28, 12
+     - 0, 0, 0 (``addr1[4]`` of ``g_flipped`` at 0.110 ns worst against 0.15 ns)
+   * - Capacitance pins
+     - 0
+     - 0
+   * - Antenna nets
+     - 3
+     - 0
+   * - Register clock pins over 150 ps at tt
+     - 9 (202.1 ps)
+     - 0 (126.2 ps at ``hrdata[8]``)
+   * - Port-register skew at ss, ``core_clk`` and ``hclk`` (ns)
+     - 0.200, 0.389
+     - 0.415, 0.194
+   * - Routing, DRC, LVS
+     - clean
+     - clean
+   * - Cell area (um2), wire (m)
+     - 647,427, 4.54
+     - 641,907, 4.39
+   * - Power of the workload (mW), IR drop
+     - 119.8, 0.47%
+     - 119.7, 0.47% (8.37 mV)
+
+The worst setup path at ss is still on the syndrome array's read port, from ``read_row[8]`` to ``unsatisfied[153]``, the endpoint that ``route-15`` missed, now with +0.433 ns (``runs/worst_setup.txt``). The record check failed on three figures that moved from ``route-15``'s record in ``runs/signoff.csv``: setup slack, wire length (4.39 against 4.54 m, 3.4%) and the excepted endpoints (1,586 against 1,556, which must match exactly). ``record-4`` wrote ``route-18``'s figures with ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained``, and commit 709c3ed holds them. ``signoff-14`` ran the whole ``signoff`` from a checkout of 709c3ed on ``route-18``'s own build, with an output folder of its own, and had not ended when this was written. The flow's inputs in 709c3ed equal those of f7de397, and no clean ``make signoff`` of 709c3ed was run.
+
+The layout checks of ``route-18``: ``SCAN PASS: 8 of 8 chains shift, 5997 flops, 84 s``, the four-state run passes, the trunk report fails with 1,446 wires on 535 trunk nets, and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss
+     - ``route-14``
+     - ``route-15``
+     - ``route-18``
+   * - ``core_clk`` insertion, skew (ns)
+     - 4.820, 0.808
+     - 4.872, 0.708
+     - 4.998, 1.008
+   * - ``core_clk`` tree pins over 0.5 ns at ss, tt
+     - 3, 0
+     - 3, 0
+     - 17, 11
+   * - ``hclk`` insertion, skew (ns)
+     - 3.423, 0.230
+     - 3.665, 0.482
+     - 3.447, 0.273
+   * - ``hclk`` tree pins over 0.5 ns at ss
+     - 1
+     - 1
+     - 0
+
+The earliest ``core_clk`` sink at ss is now ``read_row[6]`` at 3.990 ns, clocked early on purpose, so the skew counts about 0.5 ns of useful skew. Ten of the 11 tree pins over 0.5 ns at tt are on ``clock_branch_4_1``'s net: the early clock's three leaves hang on it beside its seven level-one buffers, and the net reads 0.560 ns at tt and 0.866 ns at ss at ``clock_local_clock_branch_4_1_level1_6/A``. Release 1.1 had no tree pin over 0.5 ns at tt, so this is given back. A driver of their own for the early leaves, fed from the branch driver's input, would keep them off that net; it was tried at the tree stage only (``clock_tree.rst``, Eighth pass).
+
+CI of commit f7de397 (``ci-8``) passed all eight steps in 963 s on eight threads beside ``signoff-13``, within its 20-minute aim.
