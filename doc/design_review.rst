@@ -161,7 +161,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``route-15`` ends SIGNOFF FAIL with 25 checks passed against 29 for release 1.1. Its setup miss (-0.085 ns at the syndrome array's read port, the capture clock 0.52 ns ahead at global route) and its lower hold margin (+0.017 ns at ff against +0.052 ns) came with the new placement and were not traced, and the tie-cell fix had not been run.
      - high
      - Confirmed. The failing path's selected and aligned bits stood 1.4 mm apart against 0.6 mm on ``route-14``, over the same band of the array, and the last 207 um to the register ran through three long-wire buffers (0.84 ns); the next endpoint had +0.315 ns. The timing-driven placer gives the read port no weight, since with ideal clocks it has 1.6 ns to spare. The read row registers now take an early clock from their branch drivers' nets (about 0.5 ns). The 12 slew pins on two nets came from routes made after the last slew repair, which now runs again in the detailed-route stage, and the ``addr1`` pins ended on two-drive buffers, which that repair upsizes. Antenna repair after detailed routing gets six rounds. The hold margin rose to +0.073 ns without a change aimed at it.
-     - ``route-18``: ``signoff-13`` passes every check but record (setup +0.433 ns, hold +0.073 ns, no slew, capacitance or antenna miss), and ``signoff-14`` on the recorded commit had not ended when this was written (``runs/signoff.rst``, Eighth pass). The early clock loads one branch net, and 11 clock-tree pins are over 0.5 ns at tt, which release 1.1 met. Open.
+     - ``route-18``: ``signoff-13`` passes every check but record (setup +0.433 ns, hold +0.073 ns, no slew, capacitance or antenna miss), and ``signoff-14`` on the recorded commit ends SIGNOFF PASS with 30 checks passed (``runs/signoff.rst``, Eighth pass). The early clock loads one branch net, and 11 clock-tree pins are over 0.5 ns at tt, which release 1.1 met. Open.
    * - W2
      - On ``route-14``'s latest path the root and the two spine stages take 2.1 ns of 5.78 ns at global route, each driving 0.40 to 0.48 pF, and seven passes kept that spine. ``core_clk`` reads 4.820 ns at ss against 3.5 ns.
      - high

@@ -11,7 +11,7 @@ Release run
 
 ``route-18`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of commit f7de397 with ``build/`` empty and the locked limits beside it. It took 2 hours 37 minutes: the flow 2 hours 3 minutes (detailed routing 67 minutes), then sign-off and the layout checks. Its sign-off run ``signoff-13`` ended with **SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults**. Every check of the design passed: setup +0.433 ns at ss and hold +0.073 ns at ff at worst, no slew, capacitance or antenna miss, routing, DRC and LVS clean, register clock pins at 126.2 ps at worst at tt, and port-register skew of 0.415 ns on ``core_clk`` and 0.194 ns on ``hclk`` at ss. The record check failed because ``runs/signoff.csv`` at f7de397 held ``route-15``'s figures, which three of ``route-18``'s figures left: setup slack (+0.433 against -0.085 ns), wire length (4.39 against 4.54 m) and excepted endpoints (1,586 against 1,556).
 
-Commit 709c3ed records ``route-18``'s figures (``record-4``) and changes no input of the flow. ``signoff run`` of that commit on ``route-18``'s own database, ``signoff-14``, had not ended when this was written. No clean ``make signoff`` of 709c3ed was run.
+Commit 709c3ed records ``route-18``'s figures (``record-4``) and changes no input of the flow. ``signoff run`` of that commit on ``route-18``'s own database, ``signoff-14``, ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. No clean ``make signoff`` of 709c3ed was run.
 
 The layout checks of ``route-18``: scan shift passes on all eight chains (5,997 flops) and the four-state run passes. The clock report fails at ss on ``core_clk`` (insertion 4.998 ns, skew 1.008 ns, 17 tree pins over 0.5 ns) and at tt (11 tree pins over 0.5 ns, up to 0.560 ns), and passes at ff; ``hclk`` meets every target at every corner (3.447 ns and 0.273 ns at ss). The trunk report fails with 1,446 wires on 535 trunk nets. Against release 1.1 this gives back the clock-tree slew at tt, which release 1.1 met: ten of the 11 pins are on ``clock_branch_4_1``'s net, which the read row registers' early leaves load.
 

@@ -691,3 +691,5 @@ Nine register clock pins were over 150 ps at tt on ``route-15``, all on one leaf
 197 of the 266 are the status crossing's copies, whose inputs are the output stage's counters inside its fence in the east corner. The read multiplexer and the bus registers follow them. Placed by the bus port, the crossing would carry 197 paths across the 3.3 mm strip in place of the 88 bus ports' wires, so the registers stay beside the output stage, and ``hclk``'s spine has to reach them.
 
 The specification's clock tree budget is now derived from the stages of ``route-14`` and ``route-15`` as extracted by sign-off, with fitted stage delays (``clk-s9-1``, a probe of OpenSTA on each run's routed database and sign-off's SPEF at ss). It sums to 3.43 ns for ``core_clk`` and 3.03 ns for ``hclk`` and shows which stage is over on each run. The tightest line of both is the second spine stage, which needs the first spine net kept on met3 across the decoder core. The plan change was read by one reviewer who had only the requirements and the changed plan; the 14 findings are in the design review (P1 to P14). A tree rebuilt to the budget was not built in this pass. The trunk-first route that holds the spine's met3 tracks is the trial of P2 (``routing.rst``, Ninth pass).
+
+On ``route-18``, the release run of this pass, the early clock met its aim: sign-off's worst setup endpoint is again ``unsatisfied[153]``, now at +0.433 ns, and the read row registers are the earliest ``core_clk`` sinks (``read_row[6]`` at 3.990 ns at ss). The leaf split left no register clock pin over 150 ps at tt (126.2 ps worst, at ``hrdata[8]``), and ``hclk`` met every target of the clock report at every corner (3.447 ns and 0.273 ns at ss). ``core_clk`` read 4.998 ns and 1.008 ns at ss with 17 tree pins over 0.5 ns, and 11 at tt, where ``route-14`` and ``route-15`` had none. Ten of those 11 are on ``clock_branch_4_1``'s net, 0.560 ns at tt and 0.866 ns at ss at ``clock_local_clock_branch_4_1_level1_6/A``: the branch net now carries the early clock's three leaves beside its seven level-one buffers and a longer wire to reach them.

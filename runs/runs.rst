@@ -943,7 +943,7 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 2,355,259
      - ``signoff.rst``, Eighth pass
    * - signoff-14
-     - ``signoff run`` of commit 709c3ed on route-18's build, ten threads: not ended when this was written
+     - ``signoff run`` of commit 709c3ed on route-18's build, ten threads, output folder of its own: SIGNOFF PASS, 30 passed, record within every tolerance
      - -
      - -
      - -

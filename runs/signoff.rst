@@ -433,7 +433,7 @@ This pass aimed one fix at each of ``route-15``'s misses: an early clock for the
      - 119.8, 0.47%
      - 119.7, 0.47% (8.37 mV)
 
-The worst setup path at ss is still on the syndrome array's read port, from ``read_row[8]`` to ``unsatisfied[153]``, the endpoint that ``route-15`` missed, now with +0.433 ns (``runs/worst_setup.txt``). The record check failed on three figures that moved from ``route-15``'s record in ``runs/signoff.csv``: setup slack, wire length (4.39 against 4.54 m, 3.4%) and the excepted endpoints (1,586 against 1,556, which must match exactly). ``record-4`` wrote ``route-18``'s figures with ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained``, and commit 709c3ed holds them. ``signoff-14`` ran the whole ``signoff`` from a checkout of 709c3ed on ``route-18``'s own build, with an output folder of its own, and had not ended when this was written. The flow's inputs in 709c3ed equal those of f7de397, and no clean ``make signoff`` of 709c3ed was run.
+The worst setup path at ss is still on the syndrome array's read port, from ``read_row[8]`` to ``unsatisfied[153]``, the endpoint that ``route-15`` missed, now with +0.433 ns (``runs/worst_setup.txt``). The record check failed on three figures that moved from ``route-15``'s record in ``runs/signoff.csv``: setup slack, wire length (4.39 against 4.54 m, 3.4%) and the excepted endpoints (1,586 against 1,556, which must match exactly). ``record-4`` wrote ``route-18``'s figures with ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained``, and commit 709c3ed holds them. ``signoff-14`` ran the whole ``signoff`` from a checkout of 709c3ed on ``route-18``'s own build, with an output folder of its own, and ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. The flow's inputs in 709c3ed equal those of f7de397, and no clean ``make signoff`` of 709c3ed was run.
 
 The layout checks of ``route-18``: ``SCAN PASS: 8 of 8 chains shift, 5997 flops, 84 s``, the four-state run passes, the trunk report fails with 1,446 wires on 535 trunk nets, and the clock report:
 
