@@ -10,10 +10,16 @@
 # setup slack.
 #
 # The matched registers leave their local tree and hang on leaves of their own, clkbuf_16 cells
-# grouped as the local trees group theirs, fed straight from their branch driver's net. That
-# skips the local tree's upper level and leaf, about 0.5 ns at the slow corner. Hold repair after
-# the tree sees the earlier launch. The registers stay on their branch, so the balance of the
-# branches above is unchanged.
+# grouped as the local trees group theirs, below a copy of their branch driver. The copy takes the
+# clock from the driver's own input net through one clkbuf_8 stage. That puts the registers about
+# 0.5 ns ahead of the local tree at the slow corner. Hold repair after the tree sees the earlier
+# launch. The registers stay on their branch, so the balance of the branches above is unchanged.
+#
+# The leaves were first put on the branch net itself. On route-18 clock_branch_4_1's net then had
+# ten loads, and its level-1 buffers and early leaves read up to 0.87 ns of slew at the slow
+# corner and 0.56 ns at the typical with extracted parasitics, against 0.5 ns. The copy is placed
+# by the branch driver, so the driver's input net gains one pin and little wire, and the copy's
+# own net takes the wire to the leaves (cts-s9-5). Neither has been routed yet.
 
 if {[info exists ::env(CLOCK_EARLY_SINKS)] && [string trim $::env(CLOCK_EARLY_SINKS)] ne ""} {
   source [file join [file dirname [info script]] clock_local_tree.tcl]
@@ -60,18 +66,43 @@ if {[info exists ::env(CLOCK_EARLY_SINKS)] && [string trim $::env(CLOCK_EARLY_SI
     dict lappend groups [$branch getName] [list $x $y $clock_pin]
   }
 
-  # Hang each branch's matched registers on leaves of their own at the branch net
+  # Hang each branch's matched registers on leaves of their own
   set span [expr {$::env(CLOCK_LEAF_SPAN) * $units}]
   foreach name [dict keys $groups] {
     set items [dict get $groups $name]
     regsub -all {[^A-Za-z0-9_]} $name _ stem
     set inputs [local_level $items $::env(CLOCK_LEAF_SINKS) clock_early_${stem}_leaf $span]
-    set net [$block findNet $name]
+
+    # Copy the branch driver beside it, inputs on the driver's own nets
+    # A clock gate's copy takes the same enable, so the registers stay gated as before.
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_early_${stem}_driver]
+    lassign [$driver getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_early_${stem}_driver]
+    $net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+
+    # Delay the copy by one balance stage
+    # The copy has a light load and the leaves a sharp input slew, so without the stage the
+    # registers took their clock about 0.85 ns ahead of the mean at the slow corner, not 0.5 ns
+    # (cts-s9-4, runs/clock_tree.rst, Eighth pass).
+    delay_ahead [$copy findITerm [expr {[$copy findITerm CLK] ne "NULL" ? "CLK" : "A"}]] \
+      clock_early_${stem}_delay 1.0
+
+    # Drive the leaves from the copy
     foreach input $inputs {
       [lindex $input 2] connect $net
     }
-    puts [format "Clock early: %d registers of %s on %d leaves at the branch net" \
-            [llength $items] $name [llength $inputs]]
+    puts [format "Clock early: %d registers of %s on %d leaves below %s" \
+            [llength $items] $name [llength $inputs] [$copy getName]]
   }
 
   # Remove the local tree buffers left without loads, up to the branch nets

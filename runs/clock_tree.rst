@@ -693,3 +693,43 @@ Nine register clock pins were over 150 ps at tt on ``route-15``, all on one leaf
 The specification's clock tree budget is now derived from the stages of ``route-14`` and ``route-15`` as extracted by sign-off, with fitted stage delays (``clk-s9-1``, a probe of OpenSTA on each run's routed database and sign-off's SPEF at ss). It sums to 3.43 ns for ``core_clk`` and 3.03 ns for ``hclk`` and shows which stage is over on each run. The tightest line of both is the second spine stage, which needs the first spine net kept on met3 across the decoder core. The plan change was read by one reviewer who had only the requirements and the changed plan; the 14 findings are in the design review (P1 to P14). A tree rebuilt to the budget was not built in this pass. The trunk-first route that holds the spine's met3 tracks is the trial of P2 (``routing.rst``, Ninth pass).
 
 On ``route-18``, the release run of this pass, the early clock met its aim: sign-off's worst setup endpoint is again ``unsatisfied[153]``, now at +0.433 ns, and the read row registers are the earliest ``core_clk`` sinks (``read_row[6]`` at 3.990 ns at ss). The leaf split left no register clock pin over 150 ps at tt (126.2 ps worst, at ``hrdata[8]``), and ``hclk`` met every target of the clock report at every corner (3.447 ns and 0.273 ns at ss). ``core_clk`` read 4.998 ns and 1.008 ns at ss with 17 tree pins over 0.5 ns, and 11 at tt, where ``route-14`` and ``route-15`` had none. Ten of those 11 are on ``clock_branch_4_1``'s net, 0.560 ns at tt and 0.866 ns at ss at ``clock_local_clock_branch_4_1_level1_6/A``: the branch net now carries the early clock's three leaves beside its seven level-one buffers and a longer wire to reach them.
+
+``cts-s9-3`` to ``cts-s9-5`` rebuilt the tree stage from ``route-15``'s placement on six threads to take the early leaves off the branch net, read with placement parasitics at ss by a probe script and by the clock report without a SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss, placement parasitics
+     - ``cts-s9-3``, leaves on the branch net
+     - ``cts-s9-4``, a copy of the branch driver
+     - ``cts-s9-5``, the copy behind one ``clkbuf_8``
+   * - ``clock_branch_4_0`` net: loads, worst slew (ns)
+     - 14, 0.536
+     - 8, 0.441
+     - 8, 0.441
+   * - ``clock_branch_4_1`` net: loads, worst slew (ns)
+     - 10, 0.589
+     - 7, 0.547
+     - 7, 0.547
+   * - Read row registers ahead of the other registers (ns)
+     - 0.41
+     - 0.85
+     - 0.63
+   * - Worst setup from the read row registers (ns)
+     - +0.06
+     - +0.10
+     - +0.09
+   * - Hold buffers
+     - 132
+     - 140
+     - 139
+   * - Clock-tree pins over 0.5 ns
+     - 35
+     - 17
+     - 17
+   * - Clock report at tt
+     - PASS, skew 0.372 ns
+     - PASS, skew 0.563 ns
+     - PASS, skew 0.445 ns
+
+``flow/clock_early.tcl`` now copies the branch driver beside it, puts one ``clkbuf_8`` stage ahead of the copy, and hangs the early leaves on the copy (``cts-s9-5``). The early leaves no longer load the branch net. ``clock_branch_4_1``'s net stays over 0.5 ns at ss on its own seven level-one buffers, as does ``clock_branch_6_1``'s, so that branch's fanout needs a fix of its own. Neither change has been routed, so the tt figures of ``route-18`` are not known to be mended, and release 1.2 carries the committed script of f7de397.

@@ -969,5 +969,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``README.rst``, Building and testing
+   * - cts-s9-3 to cts-s9-5
+     - Tree stage from ``route-15``'s placement on six threads: the early leaves on the branch net (as f7de397), below a copy of the branch driver, and below the copy behind one ``clkbuf_8``; the last takes the leaves off the branch nets with the read row registers 0.63 ns ahead, and 17 tree pins over 0.5 ns at ss against 35, at placement estimates
+     - 0.01
+     - 0
+     - 0.05
+     - -
+     - -
+     - -
+     - ``clock_tree.rst``, Eighth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
