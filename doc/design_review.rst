@@ -175,7 +175,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - W4
      - ``TRUNK_ROUTE_FIRST`` was turned off on the violation count after the first detailed-routing iteration, which does not predict where the router ends, and it was never run to the end.
      - medium
-     - Confirmed in part. ``route-s9-1`` routes ``cts-s9-2``'s tree with the trunk first on three threads; global routing needed ``-allow_congestion`` on its incremental pass too (11 overflows), and detailed routing went 73,021, 37,972 and 34,680 violations in its first iterations against 50,980, 22,093 and 19,975 on ``route-18``. It had not ended when these records were written. Open.
+     - Confirmed in part. ``route-s9-1`` routes ``cts-s9-2``'s tree with the trunk first on three threads; global routing needed ``-allow_congestion`` on its incremental pass too (11 overflows), and detailed routing went from 73,021 violations to 73 in fourteen iterations, where it stopped converging and was stopped, against none on ``route-18``. Its trunk report, DRC and timing were not reached. Open.
      - ``route-s9-1`` (``runs/routing.rst``, Ninth pass).
    * - W5
      - 246 of the 266 ``hclk`` registers lie 2.2 to 3.6 mm east, ``hclk`` insertion rose to 3.665 ns at ss on ``route-15``, and nine register clock pins are over 150 ps at tt.

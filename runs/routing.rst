@@ -497,4 +497,4 @@ Three quarters of the trunk report's failing wires lie within 7 um of a pin of t
 
 Even alone the trunk needs met1 and met2 runs beyond 1.5 um at its pins, such as a 5.9 um met1 run on ``clock_spine_1_net``, and room around the cells does not shorten them. The rule's 0.6 um width and spacing on met3 leave few legal landing points above a cell's pin, and the wide inverters' pins are long. The 1.5 um of pin access in the specification is not met by this router on these cells, and no attempt of this pass changed that.
 
-``route-s9-1`` ran the trunk-first route (``TRUNK_ROUTE_FIRST=1``) on ``cts-s9-2``'s tree, on three threads, to judge it at the end of detailed routing rather than after the first iteration. Its global route left 11 overflows, and the incremental pass that puts the trunk's routes back now allows congestion as the main pass does (``flow/trunk_route.tcl``). Detailed routing left 73,021, 37,972 and 34,680 violations after its first three iterations, against 50,980, 22,093 and 19,975 on ``route-18``, and had not ended when these records were written, so its trunk report, DRC and timing are not known.
+``route-s9-1`` ran the trunk-first route (``TRUNK_ROUTE_FIRST=1``) on ``cts-s9-2``'s tree, on three threads, to judge it at the end of detailed routing rather than after the first iteration. Its global route left 11 overflows, and the incremental pass that puts the trunk's routes back now allows congestion as the main pass does (``flow/trunk_route.tcl``). Detailed routing went 73,021, 37,972, 34,680, 8,569, 1,876, 837, 449, 263, 229, 200, 116, 79, 73 and 73 violations in its first fourteen iterations, on three threads from 23:30 to 02:26, and was stopped there because it no longer converged; ``route-18``'s router went 50,980, 22,093, 19,975 and reached none. Its routed database was not written, so its trunk report, DRC and timing are not known. The trunk-first route gives detailed routing more to repair and does not finish where the committed flow does, so it stays off.

@@ -907,7 +907,7 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``routing.rst``, Ninth pass
    * - route-s9-1
-     - ``cts-s9-2``'s tree routed with ``TRUNK_ROUTE_FIRST=1`` on three threads: global routing left 11 overflows, so its incremental pass needed ``-allow_congestion`` too; detailed routing 73,021, 37,972 and 34,680 violations in its first three iterations, not ended when these records were written
+     - ``cts-s9-2``'s tree routed with ``TRUNK_ROUTE_FIRST=1`` on three threads: global routing left 11 overflows, so its incremental pass needed ``-allow_congestion`` too; detailed routing from 73,021 violations to 73 in fourteen iterations (three hours), stopped there as it no longer converged; no routed database
      - -
      - -
      - -
