@@ -146,6 +146,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
 # from met3 to met1, and the router's first iteration left 63,267 violations against 49,531
 # (grt-s8-5 and route-s8-1 against route-14, runs/routing.rst).
 export TRUNK_ROUTE_FIRST ?= 0
+# Route the core clock's spine nets alone on met3 and met4 before global routing, and hold them
+# as special wiring until detailed routing is done (flow/clock_held_route.tcl). The global
+# router put clock_spine_1_net on met1 and met2 across the decoder core in every run that left
+# the layers to it.
+export CLOCK_HELD_DRIVERS ?=
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's
 # edge, where the router counts no vertical track (8 gcells, one track each, at met2 0.1).
@@ -165,8 +170,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 6
 # Repair slew on the global routes as they finally stand, in the detailed-route stage's session
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_slew_repair.tcl
 
-# Connect the supplies of the cells that routing adds, its antenna diodes among them
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+# Connect the supplies of the cells that routing adds, its antenna diodes among them, and release
+# the held clock nets
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_done.tcl
 
 # ECO after detailed routing (make eco, flow/eco.tcl), not part of make signoff
 # It reads the routed wires with the kit's extraction rules and via resistances.

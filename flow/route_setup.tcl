@@ -32,6 +32,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set_routing_layers -clock met3-met4
 set_routing_layers -signal met1-met4
 
+# Route the named clock spine nets alone and hold them
+if {[info exists ::env(CLOCK_HELD_DRIVERS)] && [llength $::env(CLOCK_HELD_DRIVERS)] > 0} {
+  source $flow_scripts/clock_held_route.tcl
+  route_held_nets $::env(CLOCK_HELD_DRIVERS)
+}
+
 # Route the clock trunk first and keep it, where the flow asks for it
 if {[info exists ::env(TRUNK_ROUTE_FIRST)] && $::env(TRUNK_ROUTE_FIRST)} {
   source $flow_scripts/trunk_route.tcl

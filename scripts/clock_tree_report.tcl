@@ -42,6 +42,29 @@ if {$spef_file ne ""} {
   }
   read_spef $spef_file
   set parasitics "extracted"
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+  # Global-route estimates read trees later than extraction, so they only compare trees
+  # The flow's layer values are given per corner, and this session has one corner, so only the
+  # role's lines are applied. The typical role keeps the platform's values.
+  set ::rc_corner [dict get {slow slow typical none fast fast} $role]
+  foreach command {set_layer_rc set_wire_rc} {
+    rename $command kit_$command
+    proc $command {args} [string map [list COMMAND kit_$command] {
+      set index [lsearch -exact $args -corner]
+      if {$index < 0} {
+        COMMAND {*}$args
+      } elseif {[lindex $args [expr {$index + 1}]] eq $::rc_corner} {
+        COMMAND {*}[lreplace $args $index [expr {$index + 1}]]
+      }
+    }]
+  }
+  source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+  if {![grt::have_routes]} {
+    fail "no global route in $odb_file"
+    exit 1
+  }
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global route"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

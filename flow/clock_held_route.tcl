@@ -1,0 +1,241 @@
+# Held clock spine routes
+
+# Route the given clock nets alone on met3 and met4, then hold their wiring through global and
+# detailed routing of the rest
+# The global router treats the clock layer range as a preference, and where met3 is full across
+# the decoder core it put clock_spine_1_net on met1 and met2 in every routed run. Here the nets
+# are routed first on an empty grid, under the trunk rule, and their wiring is copied into special
+# wires of the same nets. Both routers leave special nets alone and route round their shapes. The
+# nets' own wiring stays in the database, and release_held_routes drops the copies once detailed
+# routing is done, so that extraction, antenna checks and LVS see ordinary routed nets.
+proc route_held_nets {driver_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set held {}
+  foreach name $driver_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "held routes: no driver $name"
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm X]
+    }
+    lappend held [$output getNet]
+  }
+
+  # Give the held nets the trunk rule of double width and spacing on met3 and met4
+  if {[$block findNonDefaultRule CLOCK_TRUNK] eq "NULL"} {
+    set units [$tech getDbUnitsPerMicron]
+    set widths {}
+    set spacings {}
+    foreach name {met3 met4} {
+      set layer [$tech findLayer $name]
+      lappend widths $name [expr {2.0 * [$layer getWidth] / $units}]
+      lappend spacings $name [expr {2.0 * [$layer getSpacing] / $units}]
+    }
+    create_ndr -name CLOCK_TRUNK -width $widths -spacing $spacings
+  }
+  foreach net $held {
+    $net setNonDefaultRule [$block findNonDefaultRule CLOCK_TRUNK]
+  }
+
+  # Hide every other net and route the held nets on met3 and met4
+  set hidden {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $held $net] >= 0} continue
+    $net setSpecial
+    lappend hidden $net
+  }
+  puts "Held routes: [llength $held] nets routed alone"
+  set_routing_layers -signal met3-met4 -clock met3-met4
+  suppress_message EST 26
+  global_route -allow_congestion
+  set drc_file [file join $::env(REPORTS_DIR) held_routes_drc.rpt]
+  detailed_route -droute_end_iter 30 -output_drc $drc_file
+  set file [open $drc_file]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+  if {$violations > 0} {
+    error "held routes: $violations routing violations on the held nets ($drc_file)"
+  }
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  set_routing_layers -clock met3-met4
+  set_routing_layers -signal met1-met4
+
+  # Copy the wiring into special wires and hold the nets
+  set def_file [file join $::env(RESULTS_DIR) held_routes.def]
+  write_def $def_file
+  set paths [held_net_paths $def_file [lmap net $held {$net getName}]]
+  foreach net $held {
+    set name [$net getName]
+    if {![dict exists $paths $name]} {
+      error "held routes: $name has no routing after detailed routing"
+    }
+    set swire [odb::dbSWire_create $net FIXED]
+    set counts [copy_paths $swire $net [dict get $paths $name]]
+    $net setSpecial
+    puts [format "Held routes: %s held with %d wires and %d vias, %.1f um on met3 and met4 of %.1f um" \
+      $name {*}$counts]
+  }
+  file delete $def_file
+  set ::held_nets [lmap net $held {$net getName}]
+}
+
+# Drop the special copies and return the held nets to the routed netlist
+proc release_held_routes {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] eq "NULL"} {
+      error "held routes: [$net getName] lost its wiring"
+    }
+    puts "Held routes: [$net getName] released"
+  }
+}
+
+# Read the routing of the named nets from a DEF written by the database
+proc held_net_paths {def_file names} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    error "held routes: no NETS section in $def_file"
+  }
+  set paths [dict create]
+  foreach name $names {
+    set head [string first "\n    - $name " $text $start]
+    if {$head < 0} {
+      error "held routes: $name not in $def_file"
+    }
+    set tail [string first ";" $text $head]
+    set entry [string range $text $head [expr {$tail - 1}]]
+    set routed [string first "+ ROUTED" $entry]
+    if {$routed < 0} continue
+    set body [string range $entry [expr {$routed + 8}] end]
+    regsub -all {\+ [A-Z]+.*$} $body "" body
+    set items [regexp -all -inline {\S+} [string map {"(" " ( " ")" " ) "} $body]]
+    set list {}
+    set path {}
+    foreach item $items {
+      if {$item eq "NEW"} {
+        lappend list $path
+        set path {}
+      } else {
+        lappend path $item
+      }
+    }
+    lappend list $path
+    dict set paths $name $list
+  }
+  return $paths
+}
+
+# Draw DEF paths as special wires, and return the wire and via counts and the lengths
+proc copy_paths {swire net paths} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set wires 0
+  set vias 0
+  set upper 0.0
+  set total 0.0
+  foreach path $paths {
+    set layer [$tech findLayer [lindex $path 0]]
+    if {$layer eq "NULL"} {
+      error "held routes: unknown layer in path $path"
+    }
+    set index 1
+    set taper 0
+    if {[lindex $path $index] eq "TAPER"} {
+      set taper 1
+      incr index
+    }
+    set point {}
+    while {$index < [llength $path]} {
+      set item [lindex $path $index]
+      if {$item eq "("} {
+        set close [lsearch -start $index -exact $path ")"]
+        set values [lrange $path [expr {$index + 1}] [expr {$close - 1}]]
+        set index [expr {$close + 1}]
+        set width [layer_width $layer $rule $taper]
+        set x [lindex $values 0]
+        set y [lindex $values 1]
+        if {$x eq "*"} { set x [lindex $point 0] }
+        if {$y eq "*"} { set y [lindex $point 1] }
+        set extension [expr {[llength $values] > 2 ? [lindex $values 2] : $width / 2}]
+        if {[llength $point] > 0} {
+          lassign $point x0 y0 extension0
+          set half [expr {$width / 2}]
+          if {$y == $y0} {
+            set box [list [expr {min($x0, $x) - ($x0 < $x ? $extension0 : $extension)}] [expr {$y - $half}] \
+                       [expr {max($x0, $x) + ($x0 < $x ? $extension : $extension0)}] [expr {$y + $half}]]
+          } elseif {$x == $x0} {
+            set box [list [expr {$x - $half}] [expr {min($y0, $y) - ($y0 < $y ? $extension0 : $extension)}] \
+                       [expr {$x + $half}] [expr {max($y0, $y) + ($y0 < $y ? $extension : $extension0)}]]
+          } else {
+            error "held routes: diagonal segment in path $path"
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+          incr wires
+          set length [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]
+          set total [expr {$total + $length}]
+          if {[$layer getName] in {met3 met4}} {
+            set upper [expr {$upper + $length}]
+          }
+        }
+        set point [list $x $y $extension]
+      } elseif {$item eq "RECT"} {
+        lassign [lrange $path [expr {$index + 2}] [expr {$index + 5}]] dx1 dy1 dx2 dy2
+        lassign $point x y
+        odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+          [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+        incr wires
+        set index [expr {$index + 7}]
+      } elseif {$item eq "VIRTUAL"} {
+        set point [list [lindex $path [expr {$index + 2}]] [lindex $path [expr {$index + 3}]] 0]
+        set index [expr {$index + 5}]
+      } elseif {$item eq "MASK" || $item eq "STYLE"} {
+        set index [expr {$index + 2}]
+      } else {
+        lassign $point x y
+        set via [$tech findVia $item]
+        if {$via ne "NULL"} {
+          set bottom [$via getBottomLayer]
+          set top [$via getTopLayer]
+        } else {
+          set via [$block findVia $item]
+          if {$via eq "NULL"} {
+            error "held routes: unknown via $item"
+          }
+          set bottom [$via getBottomLayer]
+          set top [$via getTopLayer]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+        incr vias
+        set layer [expr {[$layer getName] eq [$bottom getName] ? $top : $bottom}]
+        set width [layer_width $layer $rule $taper]
+        set point [list $x $y [expr {$width / 2}]]
+        incr index
+      }
+    }
+  }
+  return [list $wires $vias $upper $total]
+}
+
+proc layer_width {layer rule taper} {
+  if {$rule ne "NULL" && !$taper} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      return [$layer_rule getWidth]
+    }
+  }
+  return [$layer getWidth]
+}
