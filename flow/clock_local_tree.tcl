@@ -84,8 +84,18 @@ proc local_tree {net_name} {
   set span [expr {$::env(CLOCK_LEAF_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set items [local_level $items $local_leaf_sinks clock_local_${stem}_leaf $span]
   set levels 1
+
+  # Hold each level's buffers within CLOCK_LEVEL_SPAN where that still halves the level
+  set level_span 0
+  if {[info exists ::env(CLOCK_LEVEL_SPAN)]} {
+    set level_span [expr {$::env(CLOCK_LEVEL_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
   while {[llength $items] > $local_upper_fanout} {
-    set items [local_level $items $local_upper_fanout clock_local_${stem}_level$levels]
+    set span $level_span
+    if {$span > 0 && 2 * [llength [local_bisect $items $local_upper_fanout $span]] > [llength $items]} {
+      set span 0
+    }
+    set items [local_level $items $local_upper_fanout clock_local_${stem}_level$levels $span]
     incr levels
   }
   set driver [[$net getFirstOutput] getInst]

@@ -121,33 +121,12 @@ for {set stage 1} {$core_west + $stage * $spine_pitch + 200.0 < $last_tap} {incr
   lappend spine [list $x $next [expr {!$inverted}]]
 }
 
-# Hang a tap on the spine at the centre of each column, one for each side of the state row
-# Each tap takes the last spine net west of it. It is an inverter where that net is inverted and a
-# buffer where it is not, so that every branch gets the clock in phase. The branches of the early
-# taps are delayed after the tree (flow/clock_balance.tcl).
-set taps [dict create]
-foreach key [dict keys $groups] {
-  set region [lindex $key 1]
-  if {[dict exists $taps $region]} continue
-  set column [expr {$region / 2}]
-  set x [expr {$core_west + ($column + 0.5) * $column_width}]
-  foreach stage $spine {
-    lassign $stage start net inverted
-    if {$start <= $x} {
-      set feed $net
-      set master [expr {$inverted ? $inverter_master : $buffer_master}]
-    }
-  }
-  set name [expr {$region % 2 ? "clock_tap_${column}_behind" : "clock_tap_$column"}]
-  dict set taps $region [trunk_stage $master $name [expr {$x + 10.0 * ($region % 2)}] $tap_y $feed]
-}
-
 # Keep the flow from copying the trunk's inverters
 # The tree stage's repair_clock_inverters gives every load of a clock inverter its own copy, which
 # turned the root into two inverters behind a slew of 1.5 ns.
 # global_connect skips untouchable cells, so the trunk gets its supplies first.
 global_connect
-set_dont_touch [get_cells {clock_root clock_spine_* clock_tap_*}]
+set_dont_touch [get_cells {clock_root clock_spine_*}]
 
 # With local trees, split each group into parts of at most CLOCK_GROUP_SINKS sinks
 # Each part gets a driver of its own, labelled by its region and part, so that no local tree
@@ -155,6 +134,7 @@ set_dont_touch [get_cells {clock_root clock_spine_* clock_tap_*}]
 set local_trees [expr {[info exists ::env(CLOCK_LOCAL_TREES)] && $::env(CLOCK_LOCAL_TREES)}]
 if {$local_trees} {
   source [file dirname [info script]]/clock_local_tree.tcl
+  set group_span [expr {[info exists ::env(CLOCK_GROUP_SPAN)] ? $::env(CLOCK_GROUP_SPAN) * $units : 0}]
   set parted [dict create]
   foreach key [dict keys $groups] {
     lassign $key name region
@@ -164,13 +144,61 @@ if {$local_trees} {
       lappend items [list $x $y $sink]
     }
     set part 0
-    foreach items [local_bisect $items $::env(CLOCK_GROUP_SINKS)] {
+    foreach items [local_bisect $items $::env(CLOCK_GROUP_SINKS) $group_span] {
       dict set parted [list $name ${region}_$part $region] [lmap item $items {lindex $item 2}]
       incr part
     }
   }
   set groups $parted
 }
+
+# Hang taps on the spine in each column, one set for each side of the state row
+# A region's groups are split by x among ceil(groups / CLOCK_TAP_FANOUT) taps, each at the centre
+# of its groups, and a single tap stands at the column's centre. Each tap takes the last spine net
+# west of it. It is an inverter where that net is inverted and a buffer where it is not, so that
+# every branch gets the clock in phase. The branches of the early taps are delayed after the tree
+# (flow/clock_balance.tcl).
+set tap_fanout [expr {[info exists ::env(CLOCK_TAP_FANOUT)] ? $::env(CLOCK_TAP_FANOUT) : 0}]
+set region_groups [dict create]
+foreach key [dict keys $groups] {
+  set xs 0.0
+  foreach sink [dict get $groups $key] {
+    lassign [$sink getAvgXY] found x y
+    set xs [expr {$xs + $x}]
+  }
+  dict lappend region_groups [lindex $key end] [list [expr {$xs / [llength [dict get $groups $key]] / $units}] $key]
+}
+set taps [dict create]
+foreach region [lsort -integer [dict keys $region_groups]] {
+  set members [lsort -real -index 0 [dict get $region_groups $region]]
+  set count [llength $members]
+  set tap_count [expr {$tap_fanout > 0 ? ($count + $tap_fanout - 1) / $tap_fanout : 1}]
+  set column [expr {$region / 2}]
+  for {set index 0} {$index < $tap_count} {incr index} {
+    set chunk [lrange $members [expr {$index * $count / $tap_count}] [expr {($index + 1) * $count / $tap_count - 1}]]
+    set x [expr {$core_west + ($column + 0.5) * $column_width}]
+    if {$tap_count > 1} {
+      set x [expr {[::tcl::mathop::+ {*}[lmap member $chunk {lindex $member 0}]] / [llength $chunk]}]
+    }
+    foreach stage $spine {
+      lassign $stage start net inverted
+      if {$start <= $x} {
+        set feed $net
+        set master [expr {$inverted ? $inverter_master : $buffer_master}]
+      }
+    }
+    set name [expr {$region % 2 ? "clock_tap_${column}_behind" : "clock_tap_$column"}]
+    if {$index > 0} {
+      append name _$index
+    }
+    set tap [trunk_stage $master $name [expr {$x + 10.0 * ($region % 2)}] $tap_y $feed]
+    foreach member $chunk {
+      dict set taps [lindex $member 1] $tap
+    }
+  }
+}
+global_connect
+set_dont_touch [get_cells {clock_tap_*}]
 
 # Place a driver for each group at its sinks' centre on its region's tap
 # The largest part of each gate keeps the gate itself, and the others get clones of it.
@@ -200,7 +228,7 @@ foreach key [lsort [dict keys $groups]] {
   }
   set x [expr {$xs / [llength $sinks] / $units}]
   set y [expr {$ys / [llength $sinks] / $units}]
-  set tap [dict get $taps $region]
+  set tap [dict get $taps $key]
   if {$name eq "ungated"} {
     set branch [trunk_buffer clock_branch_$label $x $y $tap]
     foreach sink $sinks {
