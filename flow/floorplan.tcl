@@ -56,7 +56,8 @@ proc master_size {block name} {
 # Write ports face the 40 um strip at the south edge and read ports face the decoder core.
 lassign [master_size $block [lindex $state_macros 0]] state_width state_height
 set state_bottom [macro_bottom [expr {$core_bottom + 40.0 + $state_height}] $state_height 0.6]
-set x [expr {$core_left + 450.0}]
+set west_shift [expr {[info exists ::env(MACRO_WEST_SHIFT)] ? $::env(MACRO_WEST_SHIFT) : 0.0}]
+set x [expr {$core_left + 450.0 - $west_shift}]
 foreach name $state_macros {
   set x [snap_to_site $x $core_left $site_width]
   place_macro -macro_name $name -location [list $x $state_bottom] -orientation R0 -exact
@@ -69,7 +70,7 @@ set state_right [expr {$x - 60.0}]
 # MX turns the write ports north to the input strip and the read ports south to the output path.
 lassign [master_size $block [lindex $channel_macros 0]] channel_width channel_height
 set channel_bottom [macro_bottom [expr {$core_top - 50.0}] $channel_height 0.8]
-set channel_left [expr {$core_right - 30.0 - 2 * $channel_width - 60.0}]
+set channel_left [expr {$core_right - 30.0 - 2 * $channel_width - 60.0 - $west_shift}]
 set x $channel_left
 foreach name $channel_macros {
   set x [snap_to_site $x $core_left $site_width]
@@ -97,11 +98,11 @@ foreach row [list $state_macros $channel_macros] {
 
 # Put the input stream on the north edge above the channel row
 set input_pins [get_ports {in_*}]
-set_io_pin_constraint -pin_names $input_pins -region top:$channel_left-[expr {$core_right - 30.0}]
+set_io_pin_constraint -pin_names $input_pins -region top:$channel_left-[expr {$core_right - 30.0 - $west_shift}]
 
 # Put the output stream on the south edge beside the state row
 set output_pins [get_ports {out_*}]
-set_io_pin_constraint -pin_names $output_pins -region bottom:[expr {$state_right + $halo}]-$core_right
+set_io_pin_constraint -pin_names $output_pins -region bottom:[expr {$state_right + $halo}]-[expr {$core_right - $west_shift}]
 
 # Put the register bus, resets and scan on the west edge
 set height [expr {$core_top - $core_bottom}]
@@ -133,7 +134,7 @@ set fence_top [expr {$channel_bottom - $halo - 5.0}]
 set fence [odb::dbRegion_create $block output_stage]
 $fence setRegionType EXCLUSIVE
 odb::dbBox_create $fence [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
-  [$core xMax] [expr {round($fence_top * $dbu)}]
+  [expr {[$core xMax] - round($west_shift * $dbu)}] [expr {round($fence_top * $dbu)}]
 set group [odb::dbGroup_create $fence output_stage]
 set fenced 0
 foreach inst [$block getInsts] {
@@ -154,4 +155,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Output stage fence: %d cells in x %.0f to %.0f um, y %.0f to %.0f um" $fenced \
-  $fence_left $core_right $fence_bottom $fence_top]
+  $fence_left [expr {$core_right - $west_shift}] $fence_bottom $fence_top]
