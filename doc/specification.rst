@@ -174,7 +174,7 @@ The number of column bits handled per cycle, ``LANES``, sets the size. The plann
    * - ``input_syndrome``
      - The input accumulator. 1,024 flip-flops, updated from the four rotated circulants of each arriving column, with a zero test at the end of the sector.
    * - ``syndrome_array``
-     - The decoder's 1,024 syndrome bits, loaded from the accumulator in one cycle, with four read ports (16-way block-row select and rotation) and an XOR update port (reverse rotation).
+     - The decoder's 1,024 syndrome bits, loaded from the accumulator in one cycle, with four read ports (16-way block-row select and rotation) and an XOR update port (reverse rotation). The read ports take their selects from a copy of the read rows in each band of 16 row bits.
    * - ``flip_unit``
      - One per lane. Unsatisfied count, threshold compare, state update and change decision.
    * - ``state_pipeline``
@@ -211,6 +211,31 @@ The loop that sets the clock runs from a column's syndrome read to its update. I
 Column ``c + 3`` reads the array in the cycle after column ``c``'s update lands, and columns ``c + 1`` and ``c + 2`` share no block row with ``c``. The pipelined decoder therefore gives the serial result exactly.
 
 An iteration takes 146 cycles, 144 columns and two idle slots. The idle slots let the threshold chosen after column 143 reach the flip units before column 0 of the next iteration is decided. The state word has no loop, since a column's state is next needed 146 cycles later, so its reads and writes are pipelined as deeply as the floorplan needs.
+
+Read ports
+~~~~~~~~~~
+
+Each read port picks one of the 16 block rows for every one of the 64 row bits in two levels of mux4 cells. Bits 1:0 of the block row steer the first level, four cells per row bit, and bits 3:2 steer the second, one cell per row bit. A single set of select registers would drive 256 and 64 select pins spread over the whole array, which the placer lays out by row bit along the strip. On ``route-18`` such a select net took six buffers and 2.72 ns at ss.
+
+The array therefore holds its own copy of the read rows for each band of 16 row bits, and each copy steers only the mux4 cells of its band, so a bit of a copy drives 64 or 16 select pins. The copies load the code table's block rows in the same cycle as ``read_row`` in ``decode_control``, which still feeds the decision and update stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Bits
+     - Drives
+   * - ``read_row``
+     - ``decode_control``
+     - 4 x 4
+     - ``decide_row``, then ``update_row``
+   * - ``band_row[0]`` to ``band_row[3]``
+     - ``syndrome_array``
+     - 4 x 4 each
+     - The selects of row bits 16b to 16b + 15 of all four read ports, for band b
+
+The copies run on the array's gated clock, which runs in every cycle of a decode, so they equal ``read_row`` in every slot that is read. There are four bands at 32 lanes too, because a column's two halves are both read through all 64 row bits and the rotation picks the half. Synthesis would merge the four copies, since they always hold equal values, so ``flow/synth_muxes.tcl`` marks their registers to be kept.
 
 Memories
 --------
@@ -285,7 +310,7 @@ The eight macros cover 1.713 mm2 (six of 479.78 x 397.5 um and two of 683.1 x 41
 Cell count
 ^^^^^^^^^^
 
-The table counts each unit's cells from its RTL and sets them beside the synthesized count of run ``route-9`` (commit c51ec0f), from the flow's synthesis report. That synthesis maps the selects of the two syndrome units to mux4 cells, their rotators to mux2i cells and the rest of those units for area, and every other unit for delay. Every register bit counts as one flip-flop, and a memory wrapper's macro as one cell. The logic is counted in sky130hd cells by these rules:
+The table counts each unit's cells from its RTL and sets them beside the synthesized count from the flow's synthesis report (``make synth``). The synthesized counts are those of run ``route-9`` (commit c51ec0f), except for the syndrome array, decode control and output stage, which are from the synthesis with the read rows' band copies (see Read ports). The output stage's RTL did not change there, but ABC mapped it to 40 more cells. That synthesis maps the selects of the two syndrome units to mux4 cells, their rotators to mux2i cells and the rest of those units for area, and every other unit for delay. Every register bit counts as one flip-flop, and a memory wrapper's macro as one cell. The logic is counted in sky130hd cells by these rules:
 
 * A two-way select is one mux2 per bit, a four-way select one mux4, an eight-way select two mux4 and a mux2, and a 16-way select five mux4.
 * A 64-bit rotator is six levels of 64 mux2i, or 384 cells. The levels alternate in phase, so six levels need no inverter.
@@ -321,10 +346,10 @@ Flip-flop counts are exact. Logic counts are estimates and are rounded.
      - 1,440 flip-flops, four rotators (1,536 mux2), per-row entry select (1,024 mux4), XOR update with clear, code table, zero test
    * - ``syndrome_array``
      - 1
-     - 12,230
-     - 12,230
-     - 12,554
-     - 1,296 flip-flops, four 16-way selects (1,280 mux4), eight rotators (3,072 mux2i), the load select (3,072 NAND2), row update and XOR (3,072), row-zero reduction
+     - 12,294
+     - 12,294
+     - 12,626
+     - 1,360 flip-flops (64 in the band copies of the read rows), four 16-way selects (1,280 mux4), eight rotators (3,072 mux2i), the load select (3,072 NAND2), row update and XOR (3,072), row-zero reduction
    * - ``flip_unit``
      - 64
      - 32
@@ -353,8 +378,8 @@ Flip-flop counts are exact. Logic counts are estimates and are rounded.
      - 1
      - 1,370
      - 1,370
-     - 1,842
-     - 223 flip-flops, code table, column and iteration counters, two 64-input ORs
+     - 1,925
+     - 223 flip-flops, code table, column and iteration counters, two 64-input ORs. Synthesis adds 40 flip-flops, since it registers the code table's output a stage early once the table also feeds the band copies.
    * - ``decode_engine``, own cells
      - 1
      - 3
@@ -371,7 +396,7 @@ Flip-flop counts are exact. Logic counts are estimates and are rounded.
      - 1
      - 2,630
      - 2,630
-     - 3,956
+     - 3,996
      - 1,128 flip-flops (680 in the FIFO, 192 in the counters), FIFO read select, population count, six 32-bit counters
    * - ``ahb_front_end``
      - 1
@@ -424,11 +449,11 @@ Flip-flop counts are exact. Logic counts are estimates and are rounded.
    * - Total
      -
      -
-     - 27,850
-     - 31,398
-     - 6,002 flip-flops by the RTL and in synthesis, eight macros
+     - 27,914
+     - 31,593
+     - 6,066 flip-flops by the RTL and 6,106 in synthesis, eight macros
 
-The two syndrome units land within 3% of their structure count, since ABC's area mapping takes each load select as three NAND2 cells rather than a mux2i and an inverter. The units mapped for delay come out above it, by 1.3 times in the flip units and decode control, 1.6 times in the output stage and 2.5 times in the register file, mostly in NAND and NOR trees, inverters and small buffers. Before the syndrome units were mapped to multiplexer cells, synthesis gave them 31,871 and 17,492 cells, about three and 2.4 times their structure count, and the design 60,749, as the run record First placements gives under Synthesis. The placed count, with scan flip-flops, the clock tree and the buffers of repair, is given in the run records.
+The two syndrome units land within 3% of their structure count, since ABC's area mapping takes each load select as three NAND2 cells rather than a mux2i and an inverter. The units mapped for delay come out above it, by 1.3 times in the flip units, 1.4 times in decode control, 1.6 times in the output stage and 2.5 times in the register file, mostly in NAND and NOR trees, inverters and small buffers. Before the syndrome units were mapped to multiplexer cells, synthesis gave them 31,871 and 17,492 cells, about three and 2.4 times their structure count, and the design 60,749, as the run record First placements gives under Synthesis. The placed count, with scan flip-flops, the clock tree and the buffers of repair, is given in the run records.
 
 RTL freeze
 ~~~~~~~~~~

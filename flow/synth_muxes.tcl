@@ -25,6 +25,11 @@ set modules [tee -q -s result.string select -list-mod {*}$::env(SYNTH_MUX_MODULE
 foreach module [split [string trim $modules] "\n"] {
   yosys cd $module
   yosys proc
+
+  # Keep the syndrome array's band copies of the read rows
+  # opt_merge would fold the equal registers back into one, whatever the wire's attributes, so
+  # the keep goes on the registers themselves.
+  yosys setattr -set keep 1 w:band_row %ci1:+\$dff\[Q\] t:\$dff %i
   yosys opt -full
   yosys memory
   yosys opt -full

@@ -18,7 +18,7 @@ module decode_control
   output logic [7:0]           prefetch_column,
   output logic                 prefetch_half,
 
-  output logic [3:0][3:0]      read_row,
+  output logic [3:0][3:0]      lookup_row,
   output logic [3:0][5:0]      read_rotation,
   output logic                 read_half,
 
@@ -75,6 +75,7 @@ module decode_control
   logic [39:0] lookup_entry;
 
   logic       read_valid;
+  logic [3:0][3:0] read_row;
   logic [7:0] read_column;
   logic       read_first;
   logic       read_last;
@@ -201,9 +202,13 @@ module decode_control
   // Look up the code table and set the read ports
   assign lookup_entry = code_entry(lookup_column);
 
+  for (genvar k = 0; k < 4; k++) begin : g_lookup_row
+    assign lookup_row[k] = lookup_entry[10*k+6 +: 4];
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      read_row[k]      <= lookup_entry[10*k+6 +: 4];
+      read_row[k]      <= lookup_row[k];
       read_rotation[k] <= lookup_entry[10*k +: 6] + (lookup_half ? 6'(LANES) : 6'd0);
     end
     read_column <= lookup_column;

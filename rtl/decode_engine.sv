@@ -37,7 +37,7 @@ module decode_engine #(
   logic                  prefetch_valid;
   logic [7:0]            prefetch_column;
   logic                  prefetch_half;
-  logic [3:0][3:0]       read_row;
+  logic [3:0][3:0]       lookup_row;
   logic [3:0][5:0]       read_rotation;
   logic                  read_half;
   logic [3:0][LANES-1:0] unsatisfied;
@@ -105,7 +105,7 @@ module decode_engine #(
     .prefetch_valid    (prefetch_valid),
     .prefetch_column   (prefetch_column),
     .prefetch_half     (prefetch_half),
-    .read_row          (read_row),
+    .lookup_row        (lookup_row),
     .read_rotation     (read_rotation),
     .read_half         (read_half),
     .decide_first      (decide_first),
@@ -131,7 +131,7 @@ module decode_engine #(
     .clk             (decode_clk),
     .load            (load),
     .load_syndrome   (load_syndrome),
-    .read_row        (read_row),
+    .lookup_row      (lookup_row),
     .read_rotation   (read_rotation),
     .unsatisfied     (unsatisfied),
     .update_valid    (update_valid),

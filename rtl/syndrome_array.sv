@@ -8,7 +8,7 @@ module syndrome_array #(
   input  logic                  load,
   input  logic [1023:0]         load_syndrome,
 
-  input  logic [3:0][3:0]       read_row,
+  input  logic [3:0][3:0]       lookup_row,
   input  logic [3:0][5:0]       read_rotation,
   output logic [3:0][LANES-1:0] unsatisfied,
 
@@ -20,9 +20,17 @@ module syndrome_array #(
   output logic [15:0]           row_nonzero
 );
 
-  logic [15:0][63:0] syndrome;
-  logic [15:0][63:0] row_update;
-  logic [3:0][63:0]  placed;
+  localparam int BAND_WIDTH = 16;
+  localparam int BANDS = 64 / BAND_WIDTH;
+
+  logic [15:0][63:0]          syndrome;
+  logic [15:0][63:0]          row_update;
+  logic [3:0][63:0]           placed;
+  logic [BANDS-1:0][3:0][3:0] band_row;
+
+  function automatic logic [BAND_WIDTH-1:0] band_bits(input logic [63:0] value, input int band);
+    return value[BAND_WIDTH*band +: BAND_WIDTH];
+  endfunction
 
   function automatic logic [63:0] rotate_right(input logic [63:0] value, input logic [5:0] amount);
     logic [63:0] result;
@@ -46,18 +54,33 @@ module syndrome_array #(
     return result;
   endfunction
 
+  // Copy the read rows for each band
+  // Each band of 16 row bits takes its selects from a copy of its own, placed beside it, since a
+  // single set of registers needed six buffer levels to reach the whole array. Synthesis keeps
+  // the copies apart (flow/synth_muxes.tcl). The copies run on the array's gated clock, which
+  // runs through every slot of a decode, so they match decode_control's read_row in every slot.
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < BANDS; band++) begin
+      band_row[band] <= lookup_row;
+    end
+  end
+
   // Select the block row in two four-way levels, then rotate
   for (genvar k = 0; k < 4; k++) begin : g_read_port
-    logic [3:0][63:0] group;
-    logic [63:0]      selected;
-    logic [63:0]      aligned;
+    logic [63:0] selected;
+    logic [63:0] aligned;
 
-    for (genvar g = 0; g < 4; g++) begin : g_group
-      assign group[g] = syndrome[4*g + read_row[k][1:0]];
+    for (genvar band = 0; band < BANDS; band++) begin : g_band
+      logic [3:0][BAND_WIDTH-1:0] group;
+
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        assign group[g] = band_bits(syndrome[4*g + band_row[band][k][1:0]], band);
+      end
+
+      assign selected[BAND_WIDTH*band +: BAND_WIDTH] = group[band_row[band][k][3:2]];
     end
 
-    assign selected = group[read_row[k][3:2]];
-    assign aligned  = rotate_right(selected, read_rotation[k]);
+    assign aligned = rotate_right(selected, read_rotation[k]);
 
     always_ff @(posedge clk) begin
       unsatisfied[k] <= aligned[LANES-1:0];

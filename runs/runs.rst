@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow run that decided something, with its slow-corner figures in function mode. Placement figures are from ``flow/report_placed.tcl`` (ideal clocks, estimated parasitics, graded Liberty, derates and uncertainty in), and overflow from the global-route estimate of ``flow/congestion.tcl``. Clock-tree and global-route figures are the flow's own after its repair, with propagated clocks. Routed figures are sign-off's. ``clock_tree.rst``, ``routing.rst`` and ``signoff.rst`` hold the records.
+Every flow run that decided something, with its slow-corner figures in function mode. Placement figures are from ``flow/report_placed.tcl`` (ideal clocks, estimated parasitics, graded Liberty, derates and uncertainty in), and overflow from the global-route estimate of ``flow/congestion.tcl``. Clock-tree and global-route figures are the flow's own after its repair, with propagated clocks. Routed figures are sign-off's. ``clock_tree.rst``, ``routing.rst``, ``signoff.rst`` and ``read_port.rst`` hold the records.
 
 .. list-table::
    :header-rows: 1
@@ -978,5 +978,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``clock_tree.rst``, Eighth pass
+   * - syn-band and syn-band-merged
+     - Synthesis only, two threads, with the read rows copied for each band of 16 row bits in the syndrome array: 6,106 flip-flops and 31,593 cells against 6,002 and 31,398, every read port mux4 steered by its own band's copy. Without the ``keep`` step the copies merge (6,058 flip-flops)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``read_port.rst``
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
