@@ -1,5 +1,7 @@
 # Held clock spine routes
 
+set ::held_route_dir [file dirname [file normalize [info script]]]
+
 # Route the given clock nets alone on met3 and met4, then hold their wiring through global and
 # detailed routing of the rest
 # The global router treats the clock layer range as a preference, and where met3 is full across
@@ -12,6 +14,11 @@ proc route_held_nets {driver_names} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set held {}
+  if {$driver_names eq "trunk"} {
+    source [file join $::held_route_dir trunk_nets.tcl]
+    set held [trunk_nets]
+    set driver_names {}
+  }
   foreach name $driver_names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

@@ -59,6 +59,14 @@ if {$spef_file ne ""} {
     }]
   }
   source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+
+  # Read held clock nets, which stay special until detailed routing, by their own global routes
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      $net clearSpecial
+      puts "clock tree report: [$net getName] held, read by its own global route"
+    }
+  }
   if {![grt::have_routes]} {
     fail "no global route in $odb_file"
     exit 1
