@@ -80,6 +80,9 @@ def distance(box, boxes):
     return best
 
 
+SPINE_DRIVER = re.compile(r"^(bus_)?clock_(root|spine_\d+)$")
+spine_length = defaultdict(lambda: defaultdict(float))
+
 # Read every wire of the trunk
 length_by_layer = defaultdict(float)
 widths_by_layer = defaultdict(set)
@@ -99,6 +102,8 @@ for net in trunk_nets:
         failures.append(f"{net.getName()}: not routed")
         continue
     pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    spine = bool(drivers) and SPINE_DRIVER.match(drivers[0]) is not None
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -111,6 +116,8 @@ for net in trunk_nets:
             layer = box.getTechLayer().getName()
             width = min(box.getDX(), box.getDY()) / units
             length = max(box.getDX(), box.getDY()) / units
+            if spine:
+                spine_length[net.getName()][layer] += length
             required = rule_by_layer.get(layer, (None, None))[0]
             if layer in TRUNK_LAYERS and required is not None and width >= required - 1e-6:
                 length_by_layer[layer] += length
@@ -131,6 +138,11 @@ for layer in TRUNK_LAYERS:
     if width <= 0:
         failures.append(f"{RULE_NAME} has no {layer} width")
 print(f"  {pin_access} pin access wires within {PIN_ACCESS_UM} um of a pin")
+for name in sorted(spine_length):
+    lengths = spine_length[name]
+    upper = sum(lengths[layer] for layer in TRUNK_LAYERS)
+    lower = sum(length for layer, length in lengths.items() if layer not in TRUNK_LAYERS)
+    print(f"  spine net {name}: {upper:.0f} um on met3 and met4, {lower:.0f} um below")
 for failure in failures[:40]:
     print(f"  {failure}")
 if len(failures) > 40:
