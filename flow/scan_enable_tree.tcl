@@ -5,7 +5,8 @@ set units [$block getDbUnitsPerMicron]
 
 # Find the port buffer and the repair buffers behind it
 # Slew repair strung the scan enable's buffers into a chain across the core, about 30 ns long,
-# which breaks the shift mode's 30 ns budget. They are replaced by a tree of four levels.
+# which breaks the shift mode's 30 ns budget. They are replaced by a tree of four levels. Placement
+# repair may size the port buffer to a bufbuf_16.
 set port_net [[$block findBTerm scan_en] getNet]
 set port_buffer ""
 set chain {}
@@ -16,7 +17,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+    if {![regexp {__(buf|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
     if {$port_buffer eq ""} {
       set port_buffer $inst
     } else {
