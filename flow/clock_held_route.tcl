@@ -16,7 +16,8 @@ proc route_held_nets {driver_names} {
   set held {}
   if {$driver_names eq "trunk"} {
     source [file join $::held_route_dir trunk_nets.tcl]
-    set held [trunk_nets]
+    # Leave the port nets to the routers, since held port nets stopped pin access with a crash
+    set held [lmap net [trunk_nets] {expr {[llength [$net getBTerms]] > 0 ? [continue] : $net}}]
     set driver_names {}
   }
   foreach name $driver_names {

@@ -60,11 +60,42 @@ if {$spef_file ne ""} {
   }
   source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 
-  # Read held clock nets, which stay special until detailed routing, by their own global routes
+  # Load held clock nets with their extracted capacitance
+  # They stay special wiring until detailed routing, so the global route holds none of their
+  # wire, and their guides stop its loading (mergeSegments). Their met3 wire's resistance costs
+  # under 10 ps on a 1.2 mm spine net, so a lumped load stands for it.
+  set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      $net clearGuides
       $net clearSpecial
-      puts "clock tree report: [$net getName] held, read by its own global route"
+      lappend held $net
+    }
+  }
+  set held_load [dict create]
+  if {[llength $held] > 0} {
+    set rules [dict get {slow max typical nom fast min} $role]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file \
+      $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
+    set spef_file [file join [file dirname $odb_file] held_${role}.spef]
+    write_spef $spef_file
+    set file [open $spef_file]
+    set text [read $file]
+    close $file
+    file delete $spef_file
+    set names [dict create]
+    foreach {match index name} [regexp -all -line -inline {^\*(\d+) (\S+)$} $text] {
+      dict set names $index $name
+    }
+    foreach {match index total} [regexp -all -line -inline {^\*D_NET \*(\d+) ([0-9.eE+-]+)} $text] {
+      dict set held_load [dict get $names $index] $total
+    }
+    foreach net $held {
+      $net setSpecial
+      if {![dict exists $held_load [$net getName]]} {
+        fail "held net [$net getName] has no extracted wire"
+      }
     }
   }
   if {![grt::have_routes]} {
@@ -72,6 +103,10 @@ if {$spef_file ne ""} {
     exit 1
   }
   estimate_parasitics -global_routing
+  dict for {name load} $held_load {
+    set_load $load [get_nets $name]
+    puts [format "clock tree report: %s held, %.3f pF of extracted wire" $name $load]
+  }
   set parasitics "estimated from global route"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
