@@ -85,6 +85,10 @@ proc route_held_nets {driver_names} {
     set swire [odb::dbSWire_create $net FIXED]
     set counts [copy_paths $swire $net [dict get $paths $name]]
     $net setSpecial
+
+    # Drop the net's guides, since guides on a special net stop later sessions' global route
+    # loading (mergeSegments)
+    $net clearGuides
     puts [format "Held routes: %s held with %d wires and %d vias, %.1f um on met3 and met4 of %.1f um" \
       $name {*}$counts]
   }
