@@ -130,7 +130,8 @@ set_dont_touch [get_cells {clock_root clock_spine_*}]
 
 # With local trees, split each group into parts of at most CLOCK_GROUP_SINKS sinks
 # Each part gets a driver of its own, labelled by its region and part, so that no local tree
-# grows past two or three levels.
+# grows past two or three levels. A gate's parts are also held within CLOCK_GROUP_SPAN, so that
+# a gate along an SRAM's pin edge gets a copy for each stretch of it.
 set local_trees [expr {[info exists ::env(CLOCK_LOCAL_TREES)] && $::env(CLOCK_LOCAL_TREES)}]
 if {$local_trees} {
   source [file dirname [info script]]/clock_local_tree.tcl
@@ -144,7 +145,7 @@ if {$local_trees} {
       lappend items [list $x $y $sink]
     }
     set part 0
-    foreach items [local_bisect $items $::env(CLOCK_GROUP_SINKS) $group_span] {
+    foreach items [local_bisect $items $::env(CLOCK_GROUP_SINKS) [expr {$name eq "ungated" ? 0 : $group_span}]] {
       dict set parted [list $name ${region}_$part $region] [lmap item $items {lindex $item 2}]
       incr part
     }
