@@ -16,8 +16,22 @@ proc route_held_nets {driver_names} {
   set held {}
   if {$driver_names eq "trunk"} {
     source [file join $::held_route_dir trunk_nets.tcl]
-    # Leave the port nets to the routers, since held port nets stopped pin access with a crash
-    set held [lmap net [trunk_nets] {expr {[llength [$net getBTerms]] > 0 ? [continue] : $net}}]
+    # Leave the port nets and the clock gates' nets to the routers
+    # With every trunk net held but the port nets, the flow's pin access crashed on writing its
+    # access points (dbITerm::setAccessPoint), and again with the port nets left out.
+    set held {}
+    foreach net [trunk_nets] {
+      if {[llength [$net getBTerms]] > 0} continue
+      set gated 0
+      foreach iterm [$net getITerms] {
+        if {[regexp {clkp_} [[[$iterm getInst] getMaster] getName]]} {
+          set gated 1
+        }
+      }
+      if {!$gated} {
+        lappend held $net
+      }
+    }
     set driver_names {}
   }
   foreach name $driver_names {
@@ -94,6 +108,21 @@ proc route_held_nets {driver_names} {
   }
   file delete $def_file
   set ::held_nets [lmap net $held {$net getName}]
+
+  # Load the held nets with their wire for the stage's repairs
+  # The global route's estimates leave special nets out, so their wire is set as a lumped load,
+  # at the slow corner's 0.111 fF/um that extraction gave a held spine net on met3.
+  foreach net $held {
+    set length 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set length [expr {$length + max([$box getDX], [$box getDY])}]
+        }
+      }
+    }
+    set_load [expr {$length / 1000.0 * 1.11e-4}] [get_nets [$net getName]]
+  }
 }
 
 # Drop the special copies and return the held nets to the routed netlist
@@ -108,6 +137,7 @@ proc release_held_routes {} {
     if {[$net getWire] eq "NULL"} {
       error "held routes: [$net getName] lost its wiring"
     }
+    set_load 0 [get_nets [$net getName]]
     puts "Held routes: [$net getName] released"
   }
 }

@@ -67,3 +67,26 @@ if {![info exists ::env(ROUTE_SLEW_REPAIR)] || $::env(ROUTE_SLEW_REPAIR)} {
   check_placement -verbose
   source $flow_scripts/supplies.tcl
 }
+
+# Take the clock nets' rules off during the antenna rounds after detailed routing
+# In route-19 the first round's incremental global route took the rule off clock_tap_2_net to
+# relieve congestion and then stopped on a heap underflow (GRT-0183). The rounds route only the
+# nets that get diodes, so the trunk keeps its wiring, and its rule goes back after each round.
+if {[info procs flow_repair_antennas] eq ""} {
+  rename repair_antennas flow_repair_antennas
+  proc repair_antennas {args} {
+    set ruled {}
+    foreach net [[ord::get_db_block] getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+      }
+    }
+    set result [flow_repair_antennas {*}$args]
+    foreach {net rule} $ruled {
+      $net setNonDefaultRule $rule
+    }
+    return $result
+  }
+}
