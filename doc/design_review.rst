@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it, and a fifth (W1 to W6) from the records of release 1.1 and ``route-15``. The last set (P1 to P14) comes from one reviewer who had only the requirements and the changed clock plan with its stage budget; nothing was run for it. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it, and a fifth (W1 to W6) from the records of release 1.1 and ``route-15``. The set P1 to P14 comes from one reviewer who had only the requirements and the changed clock plan with its stage budget; nothing was run for it. The last set (X1 to X6) comes from a reading of the records of release 1.2. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
 
 .. list-table::
    :header-rows: 1
@@ -200,18 +200,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P3
      - The budget keeps 0.07 ns back, less than the error of straight-line fits used beyond their data, and leaves out IR drop, coupling between the two spines and the via stacks of each stage.
      - high
-     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. Open until a tree built to the plan is measured.
-     - Open.
+     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. The held spine nets (``flow/clock_held_route.tcl``) build the spine the plan assumes, and at global route they take 0.86 to 1.10 ns off ``core_clk``'s latest arrival; no routed tree with them has been read with sign-off's extraction yet. Open.
+     - ``a1``, ``a2`` (``runs/clock_tree.rst``, Ninth pass).
    * - P4
      - The budget bounds only the far-east branch. Near taps may drive 0.25 pF, gates off the latest branch have no limit, the tree builder sets ``hclk``'s levels, and the balancing target is read with parasitics that exist only after routing.
      - medium
-     - Confirmed. The flow balances once, with placement parasitics and up to three rounds (``flow/clock_balance.tcl``), and no script holds each level to its load. Open.
-     - Open.
+     - Confirmed. On ``route-18`` the latest branch carries two balancing stages, since by placement estimates it was 0.5 ns early, and its driver's 0.53 pF made it the latest once routed. The budget table now gives ``route-18``'s column and names each line over its budget. ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they built 46% more tree pins and loaded the spine (``c1``, 6.881 ns at global route against 5.945 ns). Balancing still reads placement estimates. Open.
+     - ``c1``, ``c2`` (``runs/clock_tree.rst``, Ninth pass).
    * - P5
      - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
      - medium
-     - Confirmed. It is the case of V3: the stage drives the tap's wire. Open.
-     - Open.
+     - Confirmed. It is the case of V3: the stage drives the tap's wire. On ``route-18`` the latest branch carries two stages, 0.415 and 0.304 ns. Open with P4.
+     - ``route-18`` (specification, Clock tree budget).
    * - P6
      - Only the port and root are shared between west and east registers, so about 0.4 ns of derate difference plus skew falls on every path across branches, which costs hold buffers and setup, and the west branches need about 1 ns of padding.
      - medium
@@ -230,13 +230,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P9
      - The eight SRAM clock pins have no line, load or slew in the budget, and their views are typical only.
      - medium
-     - Confirmed for the budget. The flow delays each SRAM clock pin to its registers' arrival, and sign-off derates the SRAM views, but the budget has no line for them. Open.
-     - Open.
+     - Confirmed. The budget now states how the SRAM clock pins are fed, with ``route-18``'s latest one (4.594 ns at ss, a leaf of 0.010 pF, 0.065 ns of slew at the pin).
+     - ``route-18`` (specification, Clock tree budget).
    * - P10
      - The plan gives slews at the typical corner and none per stage at ss, and the heaviest stages it allows have no slew figure.
      - medium
-     - Confirmed for the budget. The clock report reads every clock-tree pin on the routed database at every corner and mode and fails above 0.5 ns; the budget has no slew column. Open.
-     - Open.
+     - Confirmed. The budget now gives each line's output slew at its budget load beside ``route-18``'s measured slews at ss; the branch driver's 0.801 ns is the one over 0.5 ns on the latest path.
+     - ``route-18`` (specification, Clock tree budget).
    * - P11
      - Skew is balanced at ss only, and the spine and the padding scale differently at tt and ff.
      - low
@@ -255,5 +255,35 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P14
      - Twelve scan flops and their wire within 60 um come to about 0.042 pF, over the leaf line of 0.04 pF.
      - low
-     - Open. The leaves of ``route-15`` measured up to 0.021 pF with five registers and 0.055 pF with twelve on ``hclk``'s builder leaves.
-     - Open.
+     - Confirmed, barely. Of ``route-18``'s 1,646 ``core_clk`` leaves one is over 0.04 pF (0.0403 pF, 12 scan flops), and the 99th percentile is 0.028 pF. ``c1`` and ``c2`` use ten registers a leaf.
+     - ``route-18`` (specification, Clock tree budget), ``c1``.
+   * - X1
+     - No clean run has ended SIGNOFF PASS. ``signoff-13``, release 1.2's release run, failed the record check because ``runs/signoff.csv`` at f7de397 held ``route-15``'s figures, and ``signoff-14`` passed on ``route-18``'s database from a later commit.
+     - high
+     - Confirmed. The candidate of main (``route-19``) stopped in its detailed-route stage's first antenna round on a heap underflow in the global router (GRT-0183). Release 1.3 is therefore commit 2bffa44, whose flow inputs equal release 1.2's and whose ``runs/signoff.csv`` holds ``route-18``'s figures, and its release run repeats release 1.2's flow at the same twelve threads.
+     - ``route-20`` and ``signoff-15`` (``runs/signoff.rst``, Ninth pass).
+   * - X2
+     - Setup on the read port was met by clocking the read row registers 0.5 ns early, which took ``core_clk``'s skew from 0.708 to 1.008 ns and loaded a branch net to 11 tree pins over 0.5 ns at tt. Six buffers took 2.72 ns to carry one read row bit to 1,280 select pins across the array.
+     - high
+     - Confirmed. The syndrome array now holds a copy of the read rows for each band of 16 row bits, and each copy steers only its own band's selects (specification, Read ports). At global route the read port's worst path then needs three buffers and 1.14 ns and has +0.031 ns with no early clock, against -0.061 ns with it on ``route-18``, and the skew at global route falls from 1.337 to 0.964 ns. The RTL is on main after release 1.3 and has not been routed.
+     - ``syn-band``, ``make function`` on main (``fn-s10-1``: design, bench, coverage and mutants pass), ``x1`` (``runs/read_port.rst``).
+   * - X3
+     - The budget's two largest lines were never built: no balancing on the latest branch, and the first spine net on met3 across the decoder core.
+     - high
+     - Confirmed. The spine and root nets of both clocks can now be routed first and held on met3 and met4 by construction (``CLOCK_HELD_DRIVERS``); held alone they route with no met1 or met2 run and no violation. At global route ``core_clk``'s latest arrival falls from 5.945 to 4.843 ns and the tt tree pins over 0.5 ns from 11 to 0. Balancing on the latest branch is not yet removed (P4, P5). Not in release 1.3.
+     - ``a1``, ``a2``, routed probe ``xa`` (``runs/clock_tree.rst``, Ninth pass).
+   * - X4
+     - The west tenth of the strip holds no logic, so the farthest sinks are about 0.4 mm farther from the clock pin than the outline requires.
+     - medium
+     - Tried, and not taken. ``MACRO_WEST_SHIFT`` moves both macro rows, the output stage's fence and the stream pins west. ``b1`` moved them 400 um, and its global route left 3,945 overflowed gcells against none on ``route-18``, 3,535 of them with no capacity at all, between x = 2,000 and 2,800 um over the full height. The west end stays empty in release 1.3. Open.
+     - ``b1`` (``runs/clock_tree.rst``, Ninth pass).
+   * - X5
+     - The trunk's best attempt (trunk first) was never read at the end of detailed routing, and the fewer-levels attempt stopped on ORD-2008.
+     - medium
+     - Confirmed in part. Routed alone with met3 and met4 only, the whole trunk passes the trunk report with no wire outside the rule, so the pins and the rule allow it. Held as special wiring through the rest of the route, the trunk stopped the flow's pin access with a crash, with 535, 533 and 449 nets held. No trunk-first route was taken to the end. Open.
+     - ``t1``, ``t4`` (``runs/routing.rst``, Tenth pass).
+   * - X6
+     - P3, P4, P5, P9, P10 and P14 had no covering run.
+     - low
+     - Confirmed. P9, P10 and P14 are answered from ``route-18``'s routed tree in the specification's budget, and P3, P4 and P5 name the runs of this pass and stay open.
+     - The rows above.

@@ -569,72 +569,130 @@ The tables follow the latest path of each clock stage by stage. Each line is the
 
 .. list-table:: ``core_clk`` at ss
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 19 20 20 22 19
 
    * - Stage
      - ``route-14``, ``signoff-11`` (ns)
      - ``route-15``, ``signoff-12`` (ns)
+     - ``route-18``, ``signoff-13`` (ns)
      - Budget (ns)
    * - Port to the root's input
+     - 0.217
      - 0.217
      - 0.217
      - 0.22
    * - Root (``clock_root``)
      - 0.375 (0.31 pF)
      - 0.371 (0.31 pF)
+     - 0.374 (0.30 pF)
      - 0.38 (0.31 pF)
    * - Spine stage 1 (``clock_spine_1``)
      - 0.398 (0.30 pF)
      - 0.422 (0.32 pF)
+     - 0.381 (0.33 pF)
      - 0.43 (0.23 pF)
    * - Spine stage 2 (``clock_spine_2``)
      - 0.826 (0.37 pF, input slew 0.56 ns)
      - 0.782 (0.42 pF, input slew 0.53 ns)
+     - 0.892 (0.37 pF), over its line
      - 0.48 (0.32 pF, input slew 0.28 ns)
-   * - Tap (``clock_tap_3_behind``)
-     - 0.427 (0.14 pF, 7 loads)
-     - 0.525 (0.13 pF, 7 loads)
+   * - Tap
+     - 0.427 (``clock_tap_3_behind``, 0.14 pF, 7 loads)
+     - 0.525 (``clock_tap_3_behind``, 0.13 pF, 7 loads)
+     - 0.458 (``clock_tap_2``, 0.24 pF, 12 loads), over its line
      - 0.38 (0.145 pF, 8 loads)
    * - Balancing stages
      - 0.659 (one ``clkbuf_8``, 0.20 pF)
      - 0.643 (one ``clkbuf_8``, 0.18 pF)
+     - 0.719 (two ``clkbuf_8``), over its line
      - 0
-   * - Clock gate (``gate_7_0``)
-     - 0.618 (input slew 0.54 ns)
-     - 0.577 (input slew 0.50 ns)
+   * - Clock gate, or the branch driver of ungated registers
+     - 0.618 (``gate_7_0``, input slew 0.54 ns)
+     - 0.577 (``gate_7_0``, input slew 0.50 ns)
+     - 0.773 (``clock_branch_4_1``, 0.53 pF, 10 loads), over its line
      - 0.46 (0.016 pF, input slew 0.22 ns)
    * - Level 1 below the gate
      - 0.437 (0.16 pF, 4 loads)
      - 0.414 (0.14 pF, 3 loads)
+     - 0.869 (0.10 pF, 7 loads, input slew 0.80 ns), over its line
      - 0.35 (0.08 pF)
    * - Level 2
      - 0.526 (0.16 pF, 7 loads)
      - 0.548 (0.20 pF, 8 loads)
+     - none
      - 0.39 (0.10 pF)
    * - Leaf
      - 0.336 (0.011 pF, SRAM ``clk0``)
      - 0.372 (0.021 pF, 5 registers)
+     - 0.315 (0.025 pF, 6 registers)
      - 0.33 (0.04 pF)
    * - Wire to the sink
+     - 0.001
      - 0.001
      - 0.001
      - 0.01
    * - Not allocated
      -
      -
+     -
      - 0.07
    * - Latest arrival
      - 4.820 (``clk0`` of the state SRAM in ``g_half[1].g_field[2]``)
      - 4.872 (``write_data_pin[20]`` of the same memory)
+     - 4.998 (``u_c0/write_address_pin[0]``)
      - 3.50
    * - Earliest arrival
      - 4.011 (``u_output/combine_valid``, column 3)
      - 4.164 (``u_engine/u_array/syndrome[599]``, column 1)
-     -
+     - 3.990 (``u_engine/u_control/read_row[6]``, clocked early)
+     - 
    * - Skew
      - 0.808
      - 0.708
+     - 1.008
      - 0.46
+
+On ``route-18`` five lines are over the budget:
+
+* The second spine stage takes 0.892 ns, because ``clock_spine_1_net`` has 715 um of its 1,613 um on met1 and met2 (trunk report). The global router gives clock nets met3 and met4 only where met3 has room. Holding the spine nets on met3 and met4 by construction (``flow/clock_held_route.tcl``) took 0.86 ns off the latest arrival at global route (``runs/clock_tree.rst``, Ninth pass).
+* ``clock_tap_2`` drives 12 loads on 0.24 pF against 8 on 0.145 pF, because column 2 above the state row holds 12 branch drivers and clock gates and the flow gives each region one tap.
+* The latest branch carries two balancing stages. The flow balances with placement estimates (``flow/clock_balance.tcl``), by which this branch was 0.5 ns early, and its driver's 0.53 pF then made it the latest once routed.
+* ``clock_branch_4_1`` drives seven level-one buffers spread over its region and the early clock's three leaves, 0.53 pF against the gate buffer's 0.08 pF, and hands its level 0.80 ns of slew.
+* The level-one buffer behind it takes 0.869 ns, most of it for that input slew.
+
+The state SRAMs' and channel SRAMs' ``clk0`` pins take their clock from the same levels, delayed to their registers' arrival (``flow/clock_balance.tcl``), and each leaf that drives one is the line below, loaded by one pin. On ``route-18`` the latest SRAM clock pin is the state SRAM in ``g_half[1].g_field[2]`` at 4.594 ns, behind the memory gate ``gate_7_0``, its buffer (0.18 pF), one level (0.15 pF) and a leaf of 0.010 pF, with 0.065 ns of slew at the pin. The SRAM views are typical only and are derated at ss like the cells.
+
+Every clock-tree pin must stay under 0.5 ns of slew at every corner. The fits give each line's output slew at its budget load, and the measured output slews of ``route-18``'s latest path at ss are:
+
+.. list-table:: Output slew at ss
+   :header-rows: 1
+
+   * - Stage
+     - Budget load's slew (ns)
+     - ``route-18`` (ns)
+   * - Root
+     - 0.32
+     - 0.330
+   * - Spine stages
+     - 0.26 and 0.33
+     - 0.289 and 0.435
+   * - Tap
+     - 0.18
+     - 0.270
+   * - Balancing stage
+     - 0.11 to 0.14
+     - 0.110 and 0.104
+   * - Gate, or branch driver
+     - 0.12
+     - 0.801
+   * - Level 1 and level 2
+     - 0.14 and 0.17
+     - 0.184
+   * - Leaf
+     - 0.09
+     - 0.074
+
+The slews at the budget loads come from the fits' output slew columns. Over all of ``route-18``'s 1,646 ``core_clk`` leaves the largest load is 0.0403 pF, on a leaf of 12 scan flops (``clock_local_clock_branch_6_0_leaf_35``), and the 99th percentile is 0.028 pF.
 
 The ``core_clk`` budget holds under these conditions:
 

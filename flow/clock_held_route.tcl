@@ -13,6 +13,15 @@ set ::held_route_dir [file dirname [file normalize [info script]]]
 proc route_held_nets {driver_names} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+
+  # Route them once, in the global-route stage
+  # The detailed-route stage sources the same set-up and finds them held already.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      puts "Held routes: [$net getName] already held"
+      return
+    }
+  }
   set held {}
   if {$driver_names eq "trunk"} {
     source [file join $::held_route_dir trunk_nets.tcl]

@@ -498,3 +498,42 @@ Three quarters of the trunk report's failing wires lie within 7 um of a pin of t
 Even alone the trunk needs met1 and met2 runs beyond 1.5 um at its pins, such as a 5.9 um met1 run on ``clock_spine_1_net``, and room around the cells does not shorten them. The rule's 0.6 um width and spacing on met3 leave few legal landing points above a cell's pin, and the wide inverters' pins are long. The 1.5 um of pin access in the specification is not met by this router on these cells, and no attempt of this pass changed that.
 
 ``route-s9-1`` ran the trunk-first route (``TRUNK_ROUTE_FIRST=1``) on ``cts-s9-2``'s tree, on three threads, to judge it at the end of detailed routing rather than after the first iteration. Its global route left 11 overflows, and the incremental pass that puts the trunk's routes back now allows congestion as the main pass does (``flow/trunk_route.tcl``). Detailed routing went 73,021, 37,972, 34,680, 8,569, 1,876, 837, 449, 263, 229, 200, 116, 79, 73 and 73 violations in its first fourteen iterations, on three threads from 23:30 to 02:26, and was stopped there because it no longer converged; ``route-18``'s router went 50,980, 22,093, 19,975 and reached none. Its routed database was not written, so its trunk report, DRC and timing are not known. The trunk-first route gives detailed routing more to repair and does not finish where the committed flow does, so it stays off.
+
+Tenth pass: the trunk held by construction
+------------------------------------------
+
+The ninth pass's trunk-alone probe (``trk-s9-0``) let the global router use met1 to met4, and the trunk's met1 and met2 runs then looked like the pins' own geometry. This pass routed the trunk alone with the global router held to met3 and met4, the detailed router under the trunk rule, and every other net made special (``flow/clock_held_route.tcl`` with ``CLOCK_HELD_DRIVERS=trunk``, on ``route-18``'s tree, one thread). All 535 trunk nets routed, the detailed router went 1,445, 92, 42, 4, 4 and 0 violations, and every wire lay on met3 or met4 at 0.6 um: 115.6 mm in all, and each pin reached by a via stack. The trunk report on that database:
+
+.. code-block:: text
+
+   trunk report: held_trunk.odb, 535 trunk nets
+     met3: rule width 0.60 um, spacing 0.60 um, 78884 um of trunk wire, widths [0.6]
+     met4: rule width 0.60 um, spacing 0.60 um, 46546 um of trunk wire, widths [0.6]
+     0 pin access wires within 1.5 um of a pin
+     spine net clock_spine_1_net: 1386 um on met3 and met4, 0 um below
+   trunk report: PASS (0 problems)
+
+So the pins and the rule allow a trunk with no met1 or met2 run on this placement, and the wires that every routed run leaves come from the global router's freedom to move a clock net to met1 and met2 where met3 is full, and from the detailed router's access to pins beside that congestion. The ninth pass's reading (most of them come from the pins and the rule) does not hold.
+
+Holding the whole trunk through the rest of the route failed in the tool. With the trunk held as special wiring, the flow's ``pin_access`` ahead of global routing stopped on a segmentation fault in ``dbITerm::setAccessPoint`` (``drt::io::Writer::updateDbAccessPoints``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Nets held
+     - Result
+   * - ``t1``
+     - all 535 trunk nets
+     - crash in ``pin_access``, global-route stage
+   * - ``t1``, second start
+     - 533, the port nets left out
+     - the same crash
+   * - ``t4``
+     - 449, the port nets and every net on a clock gate left out
+     - the same crash; the router's count showed 6 cell pins without an access point
+   * - ``a2`` and ``xa``
+     - the six root and spine nets of both clocks
+     - no crash
+
+The held via stacks leave a few neighbouring pins without an access point, and the writer then crashes instead of reporting them. No trunk-first route was taken to the end of detailed routing in this pass: ``route-19`` stopped in its antenna repair, and the twelve threads went to the release run (``signoff.rst``, Ninth pass). The fewer-levels attempt (``trk-s9-fewer``) was replaced by the held trunk, which aims at the pin connections. The trunk stays in the pending list with ``route-18``'s 1,446 wires.
