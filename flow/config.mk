@@ -125,10 +125,10 @@ export CLOCK_GROUP_SINKS ?= 200
 export CLOCK_LEAF_SINKS ?= 12
 export CLOCK_LEAF_SPAN ?= 60
 export CLOCK_UPPER_FANOUT ?= 8
-# The read row registers take their clock from their branch driver's net, about 0.5 ns before the
-# rest of the branch, since the syndrome array's read paths that they start end at registers
-# clocked that much earlier (flow/clock_early.tcl).
-export CLOCK_EARLY_SINKS ?= u_engine/u_control/read_row*
+# Registers that take an early clock (flow/clock_early.tcl), none now. Release 1.2 clocked the read
+# row registers 0.5 ns early for the syndrome array's read paths; the array's own copies of the
+# read rows meet those paths without it (x1, runs/read_port.rst).
+export CLOCK_EARLY_SINKS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_done.tcl
 export HOLD_SLACK_MARGIN = 0.05

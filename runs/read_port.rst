@@ -83,3 +83,32 @@ Not run
 -------
 
 Placement, clock tree, routing and sign-off were not run, so the setup gain on the read paths is not measured. ``make function`` was not run either. The early clock of ``flow/clock_early.tcl`` still matches ``u_engine/u_control/read_row*`` (``CLOCK_EARLY_SINKS``), whose registers now feed only ``decide_row``. The scan chains will carry 104 more flip-flops than the 5,997 of ``route-18``.
+
+Global route
+------------
+
+``x1`` ran the flow from synthesis to global route with the band copies and with the early clock off (``CLOCK_EARLY_SINKS`` empty), on four threads, and the read port's worst path was read at ss from the global-route estimates with the flow's layer values. ``route-18``'s global-route database, which still has the early clock, was read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - ``route-18`` (``read_row[4]`` to ``unsatisfied[109]``)
+     - ``x1`` (``band_row[40]`` to ``unsatisfied[181]``)
+   * - Buffers from the register to the first mux4 select
+     - 4
+     - 3
+   * - Register output to the first select (ns)
+     - 2.375
+     - 1.143
+   * - Read port slack (ns)
+     - -0.061, with the early clock
+     - +0.031, without it
+   * - Worst setup slack (ns)
+     - -0.17
+     - -0.04 (``u_output/combine_count[3]``)
+   * - ``core_clk`` at ss, insertion and skew (ns)
+     - 5.945 and 1.337
+     - 5.564 and 0.964
+
+Global-route estimates read ``route-18``'s read port 0.49 ns worse than sign-off did (+0.433 ns). The early clock is no longer needed for this path, and the skew at global route falls by 0.37 ns without it. ``make function`` on main with the copies (``fn-s10-1``, three threads) passed its design, bench (16 items), coverage and mutants checks. The copies have not been routed or signed off, and they are not in release 1.3.

@@ -987,5 +987,104 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``read_port.rst``
+   * - route-19
+     - clean ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` of 7269931 (main with ``cts-s9-5``): detailed routing reached no violation in 44 minutes, and the first antenna round after it stopped on GRT-0183 (heap underflow in the global router, right after it took the rule off ``clock_tap_2_net``). No database was written; global route read by the clock report: ``core_clk`` 6.298 ns and 1.715 ns at ss
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - ``signoff.rst``, Ninth pass
+   * - route-20
+     - ROUTE20_STAGE
+     - ROUTE20_WNS
+     - 0
+     - ROUTE20_HOLD
+     - -
+     - ROUTE20_DRC
+     - ROUTE20_AREA
+     - ``signoff.rst``, Ninth pass
+   * - held-s10-1 and held-s10-2
+     - ``route-18``'s tree, one thread: the two spine nets routed alone on met3 and met4 under the trunk rule (no violation, no met1 or met2 run), then all 535 trunk nets alone (no violation after six iterations, 115.6 mm on met3 and met4; the trunk report passes with no problem)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``routing.rst``, Tenth pass
+   * - a1
+     - global route from ``route-18``'s tree with ``clock_spine_1_net`` and ``clock_spine_2_net`` held: ``core_clk`` 5.089 ns and 1.225 ns at ss, no tree pin over 0.5 ns at tt; ``hclk``'s spine lost met3 room (4.196 ns)
+     - -
+     - -
+     - -
+     - allowed
+     - -
+     - -
+     - ``clock_tree.rst``, Ninth pass
+   * - a2
+     - global route from ``route-18``'s tree with both clocks' root and spine nets held: ``core_clk`` 4.843 ns and 1.285 ns, ``hclk`` 3.324 ns and 0.646 ns at ss, none over 0.5 ns at tt
+     - -0.45
+     - -
+     - -
+     - allowed
+     - -
+     - -
+     - ``clock_tree.rst``, Ninth pass
+   * - c1
+     - tree stage and global route from ``route-18``'s placement with group spans (250 um), eight drivers a tap, level spans (120 um) and ten registers a leaf: 14,674 tree pins, ``core_clk`` 6.881 ns and 1.760 ns at ss
+     - -
+     - -
+     - -
+     - allowed
+     - -
+     - -
+     - ``clock_tree.rst``, Ninth pass
+   * - b1
+     - floorplan to global route of ``route-18``'s netlist with the macro rows, fence and stream pins 400 um west: 3,945 overflowed gcells, stopped in the stage's repair; its first start stopped on FLW-0941 (a ``bufbuf_16`` port buffer)
+     - -
+     - -
+     - -
+     - 3,945
+     - -
+     - -
+     - ``clock_tree.rst``, Ninth pass
+   * - t1 and t4
+     - global-route stage from ``route-18``'s tree with 535, 533 and 449 trunk nets held: each stopped in ``pin_access`` on a crash in ``dbITerm::setAccessPoint``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``routing.rst``, Tenth pass
+   * - x1
+     - synthesis to global route with the read port's band copies and no early clock, four threads: read port +0.031 ns with three select buffers, ``core_clk`` 5.564 ns and 0.964 ns at ss at global route
+     - -0.04
+     - -
+     - -
+     - allowed
+     - -
+     - -
+     - ``read_port.rst``
+   * - fn-s10-1
+     - ``make function`` of main with the band copies, three threads: design, bench (16 items), coverage and mutants pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``read_port.rst``
+   * - xa
+     - global route from ``x1``'s tree with both clocks' root and spine nets held: ``core_clk`` 4.771 ns and 1.099 ns at ss, none over 0.5 ns at tt; read port -0.210 ns, output stage -0.46 ns at global route; first detailed-route start stopped on DRT-0218 (the held routes ran again in that stage), restarted
+     - -0.46
+     - -
+     - -
+     - allowed
+     - XA_DRC
+     - -
+     - ``clock_tree.rst``, Ninth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
