@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the Toccoa-LDPC decoder is commit 2bffa44 (tag ``v1.3``, branch ``release-1.3``). Its flow, RTL, constraints and sign-off configuration are those of release 1.2 (f7de397), its ``runs/signoff.csv`` holds ``route-18``'s figures from commit 709c3ed, and its pending list gives ``route-18``'s layout-check misses. It was cut so that one clean run of one commit ends SIGNOFF PASS: the release run of release 1.2 failed only its record check, and the candidate of main for this release (``route-19``) stopped in detailed routing's first antenna round on a fault of the global router (GRT-0183), which left no time for a second candidate. The clock work and the read port's band copies on main since release 1.2 are therefore not in this release (``runs/clock_tree.rst``, Ninth pass; ``runs/read_port.rst``).
+
+Release run
+~~~~~~~~~~~
+
+ROUTE20_RELEASE_RUN
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+HANDOFF5_TEXT
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts, and none is a sign-off check. They are those of release 1.2:
+
+* Clock insertion delay and skew at ss: ``core_clk`` at 4.998 ns and 1.008 ns against 3.5 ns and 0.6 ns. About 0.5 ns of the skew is the read row registers' early clock. Both clocks meet them at tt and ff, and ``hclk`` at ss.
+* Clock-tree slew: 17 ``core_clk`` pins over 0.5 ns at ss and 11 at tt.
+* Trunk wiring: 1,446 met1 and met2 trunk wires beyond pin access on 535 trunk nets.
+
 Release 1.2
 -----------
 

@@ -464,3 +464,21 @@ The layout checks of ``route-18``: ``SCAN PASS: 8 of 8 chains shift, 5997 flops,
 The earliest ``core_clk`` sink at ss is now ``read_row[6]`` at 3.990 ns, clocked early on purpose, so the skew counts about 0.5 ns of useful skew. Ten of the 11 tree pins over 0.5 ns at tt are on ``clock_branch_4_1``'s net: the early clock's three leaves hang on it beside its seven level-one buffers, and the net reads 0.560 ns at tt and 0.866 ns at ss at ``clock_local_clock_branch_4_1_level1_6/A``. Release 1.1 had no tree pin over 0.5 ns at tt, so this is given back. A driver of their own for the early leaves, fed from the branch driver's input, would keep them off that net; it was tried at the tree stage only (``clock_tree.rst``, Eighth pass).
 
 CI of commit f7de397 (``ci-8``) passed all eight steps in 963 s on eight threads beside ``signoff-13``, within its 20-minute aim.
+
+Ninth pass: release 1.3
+-----------------------
+
+The candidate of main, ``route-19``, was ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 7269931, which differs from release 1.2's flow only in ``flow/clock_early.tcl``: the read row registers' early leaves hang on a copy of their branch driver behind one ``clkbuf_8`` (``cts-s9-5``). Its detailed routing reached no violation in 44 minutes, against 67 for ``route-18``. The first antenna round after it then stopped the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 259 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_tap_2_net
+   [ERROR GRT-0183] Net u_engine/u_state/g_half\\[1\\].g_field\\[2\\].g_history.u_memory/net22259: heap underflow during 3D maze routing.
+   Error: detail_route.tcl, 71 GRT-0183
+
+The antenna round's incremental global route took the trunk rule off a clock net to relieve congestion and then failed on a signal net. Main now takes the clock nets' rules off for the rounds after detailed routing and puts them back after each (``flow/route_slew_repair.tcl``); that has not run yet. Read at global route by the clock report, ``route-19``'s tree was no better than ``route-18``'s: ``core_clk`` at 6.298 ns and 1.715 ns at ss against 5.945 and 1.337 ns, with one tree pin over 0.5 ns at tt (``clock_spine_2/A``) against 11.
+
+With ``route-19`` stopped at 04:42 and a clean run taking about 2 hours 40 minutes, there was time for one more run of twelve threads and not for a candidate and a release run after it. Release 1.3 is therefore release 1.2's flow with ``route-18``'s recorded figures: branch ``release-1.3`` from 709c3ed, with the pending list brought to ``route-18``'s misses (commit 2bffa44, no input of the flow changed). Runs repeat exactly at a fixed thread count (``route-14c`` against ``route-14``), so its release run at twelve threads had to give ``route-18``'s figures.
+
+ROUTE20_SIGNOFF_TEXT
