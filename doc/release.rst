@@ -9,12 +9,14 @@ Release 1.3 of the Toccoa-LDPC decoder is commit 2bffa44 (tag ``v1.3``, branch `
 Release run
 ~~~~~~~~~~~
 
-ROUTE20_RELEASE_RUN
+``route-20`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of commit 2bffa44 with ``build/`` empty and the locked limits beside it, started at 04:44 and ended at 07:50: the flow 2 hours 12 minutes (global routing 25 minutes, detailed routing with its slew repair and antenna rounds 73), then sign-off 46 minutes and the layout checks 7, slowed by CI and the hand-off run beside them. Its sign-off run ``signoff-15`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, the record check included. Every one of its 95 figures equals that of ``signoff-13`` on ``route-18`` but the simulation's run time: setup +0.433 ns at ss and hold +0.073 ns at ff at worst, no slew, capacitance or antenna miss, routing, DRC and LVS clean, register clock pins at 126.2 ps at worst at tt, port-register skew of 0.415 ns on ``core_clk`` and 0.194 ns on ``hclk`` at ss, 4.39 m of wire and 1,586 excepted endpoints. The detailed router's counts matched ``route-18``'s from its first iteration (50,980, then 22,093), and the layout picture is the same file.
+
+The layout checks of ``route-20`` are those of ``route-18``: scan shift passes on all eight chains (5,997 flops), the four-state run passes, the clock report fails at ss on ``core_clk`` (insertion 4.998 ns, skew 1.008 ns, 17 tree pins over 0.5 ns) and at tt (11 tree pins over 0.5 ns, up to 0.560 ns) and passes at ff, ``hclk`` meets every target at every corner, and the trunk report fails with 1,446 wires on 535 trunk nets. ``make signoff`` therefore exits with an error. The block is signed off by ``signoff`` and is not signed off on these layout items.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-HANDOFF5_TEXT
+``handoff-5`` is ``make handoff`` and ``make handoff-spoil`` on ``route-20``'s own database, in its checkout, on two threads, started when the flow had ended and beside the sign-off run. Every view passes the same checks as in release 1.2, with the same figures: the GDS with both SRAM layouts merged, the abstract LEF with 232 pins, both netlists, both boundary constraint files, and the timing models at every corner, whose largest difference from the block is on the setup requirement of ``out_ready`` (0.108 ns at ss_100C_1v60, 0.069 ns at tt_025C_1v80, 0.052 ns at ff_n40C_1v95). Each corner's model is written in a session of its own, so the fast model carries no slow delay. ``make handoff-spoil`` caught all 6 spoiled views.
 
 Open items
 ~~~~~~~~~~

@@ -997,13 +997,13 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``signoff.rst``, Ninth pass
    * - route-20
-     - ROUTE20_STAGE
-     - ROUTE20_WNS
+     - clean ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` of 2bffa44 (release 1.3: release 1.2's flow with ``route-18``'s recorded figures): ``signoff-15`` SIGNOFF PASS, 30 passed, every figure equal to ``signoff-13``'s; layout checks as ``route-18``
+     - 0.433
      - 0
-     - ROUTE20_HOLD
+     - 0.073
      - -
-     - ROUTE20_DRC
-     - ROUTE20_AREA
+     - 0
+     - 2,355,259
      - ``signoff.rst``, Ninth pass
    * - held-s10-1 and held-s10-2
      - ``route-18``'s tree, one thread: the two spine nets routed alone on met3 and met4 under the trunk rule (no violation, no met1 or met2 run), then all 535 trunk nets alone (no violation after six iterations, 115.6 mm on met3 and met4; the trunk report passes with no problem)
@@ -1083,7 +1083,34 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - allowed
-     - XA_DRC
+     - routing when this pass ended
+     - -
+     - ``clock_tree.rst``, Ninth pass
+   * - handoff-5
+     - ``make handoff`` and ``make handoff-spoil`` on ``route-20``'s database, two threads: every view passes with ``handoff-4``'s figures, 6 of 6 spoils caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/release.rst``, Release 1.3
+   * - ci-9
+     - ``.ci/run`` on a clean clone of 3b303e7 (main with the band copies), empty HOME, ``NUM_CORES=8`` on six CPUs beside ``signoff-15``: all 8 steps pass in 1,189 s, synthesis to global placement 979 s with the function sign-off (320 s) beside it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``, Building and testing
+   * - c2
+     - tree stage from ``route-18``'s placement with only the clock gates' parts held to 250 um, eight drivers a tap, level spans and ten registers a leaf: ended in the stage's hold repair (419 hold buffers) without a status; not traced, not run again
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - ``clock_tree.rst``, Ninth pass
 

@@ -481,4 +481,4 @@ The antenna round's incremental global route took the trunk rule off a clock net
 
 With ``route-19`` stopped at 04:42 and a clean run taking about 2 hours 40 minutes, there was time for one more run of twelve threads and not for a candidate and a release run after it. Release 1.3 is therefore release 1.2's flow with ``route-18``'s recorded figures: branch ``release-1.3`` from 709c3ed, with the pending list brought to ``route-18``'s misses (commit 2bffa44, no input of the flow changed). Runs repeat exactly at a fixed thread count (``route-14c`` against ``route-14``), so its release run at twelve threads had to give ``route-18``'s figures.
 
-ROUTE20_SIGNOFF_TEXT
+``route-20`` is that release run: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 2bffa44, 04:44 to 07:50. Its detailed router went 50,980 and 22,093 violations in its first two iterations, as ``route-18``'s did, and reached none. Its sign-off run ``signoff-15`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, and its 95 figures equal ``signoff-13``'s except the RTL simulation's run time, so the record check passed. The layout checks repeat ``route-18``'s (clock report and trunk report fail, scan shift and the four-state run pass). ``handoff-5`` on its database passes every check with ``handoff-4``'s figures and catches all 6 spoiled views. CI of main after the records of this pass (``ci-9``, commit 3b303e7, six CPUs beside ``signoff-15``) passed all eight steps in 1,189 s, synthesis to global placement taking 979 s with the function sign-off (320 s) beside it.
