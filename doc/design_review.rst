@@ -206,7 +206,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The budget bounds only the far-east branch. Near taps may drive 0.25 pF, gates off the latest branch have no limit, the tree builder sets ``hclk``'s levels, and the balancing target is read with parasitics that exist only after routing.
      - medium
      - Confirmed. On ``route-18`` the latest branch carries two balancing stages, since by placement estimates it was 0.5 ns early, and its driver's 0.53 pF made it the latest once routed. The budget table now gives ``route-18``'s column and names each line over its budget. ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they built 46% more tree pins and loaded the spine (``c1``, 6.881 ns at global route against 5.945 ns). Balancing still reads placement estimates. Open.
-     - ``c1``, ``c2`` (``runs/clock_tree.rst``, Ninth pass).
+     - ``c1``; ``c2``, which held only the gates, ended in the tree stage without a status (``runs/clock_tree.rst``, Ninth pass).
    * - P5
      - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
      - medium
@@ -255,7 +255,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P14
      - Twelve scan flops and their wire within 60 um come to about 0.042 pF, over the leaf line of 0.04 pF.
      - low
-     - Confirmed, barely. Of ``route-18``'s 1,646 ``core_clk`` leaves one is over 0.04 pF (0.0403 pF, 12 scan flops), and the 99th percentile is 0.028 pF. ``c1`` and ``c2`` use ten registers a leaf.
+     - Confirmed, barely. Of ``route-18``'s 1,646 ``core_clk`` leaves one is over 0.04 pF (0.0403 pF, 12 scan flops), and the 99th percentile is 0.028 pF. ``c1`` used ten registers a leaf.
      - ``route-18`` (specification, Clock tree budget), ``c1``.
    * - X1
      - No clean run has ended SIGNOFF PASS. ``signoff-13``, release 1.2's release run, failed the record check because ``runs/signoff.csv`` at f7de397 held ``route-15``'s figures, and ``signoff-14`` passed on ``route-18``'s database from a later commit.
