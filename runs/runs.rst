@@ -1083,7 +1083,7 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - allowed
-     - routing when this pass ended
+     - none after the first pass; 14 in the first antenna round's reroute when this pass ended
      - -
      - ``clock_tree.rst``, Ninth pass
    * - handoff-5
