@@ -16,9 +16,12 @@ proc route_held_nets {driver_names} {
 
   # Route them once, in the global-route stage
   # The detailed-route stage sources the same set-up and finds them held already.
+  # It loads them again for its own repairs, which a lumped load set in one session does not reach.
   foreach net [$block getNets] {
     if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
       puts "Held routes: [$net getName] already held"
+      stash_held_wires
+      load_held_nets
       return
     }
   }
@@ -118,10 +121,34 @@ proc route_held_nets {driver_names} {
   file delete $def_file
   set ::held_nets [lmap net $held {$net getName}]
 
-  # Load the held nets with their wire for the stage's repairs
-  # The global route's estimates leave special nets out, so their wire is set as a lumped load,
-  # at the slow corner's 0.111 fF/um that extraction gave a held spine net on met3.
-  foreach net $held {
+  stash_held_wires
+  load_held_nets
+}
+
+# Keep the held nets' own wiring apart from their nets until release
+# The detailed-route stage left every held net without its wiring: xa's stage ended with no
+# violation and no antenna net, and the release then found core_clk_root bare. Each wire is
+# detached from its net, stays in the block, and is found again by the id kept on the net.
+proc stash_held_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[odb::dbIntProperty_find $net held_wire] ne "NULL"} {
+      error "held routes: [$net getName] has a wire and a stashed one"
+    }
+    odb::dbIntProperty_create $net held_wire [$wire getId]
+    $wire detach
+    puts "Held routes: [$net getName] wiring kept apart (wire [$wire getId])"
+  }
+}
+
+# Load the held nets with their wire for a stage's repairs
+# The global route's estimates leave special nets out, so their wire is set as a lumped load,
+# at the slow corner's 0.111 fF/um that extraction gave a held spine net on met3.
+proc load_held_nets {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     set length 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -131,6 +158,7 @@ proc route_held_nets {driver_names} {
       }
     }
     set_load [expr {$length / 1000.0 * 1.11e-4}] [get_nets [$net getName]]
+    puts [format "Held routes: %s loaded with %.1f um of wire" [$net getName] [expr {$length / 1000.0}]]
   }
 }
 
@@ -143,6 +171,18 @@ proc release_held_routes {} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    set stash [odb::dbIntProperty_find $net held_wire]
+    if {$stash ne "NULL"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set wire [odb::dbWire_getWire [ord::get_db_block] [$stash getValue]]
+      if {$wire eq "NULL"} {
+        error "held routes: [$net getName] lost its kept wiring"
+      }
+      $wire attach $net
+      odb::dbProperty_destroy $stash
+    }
     if {[$net getWire] eq "NULL"} {
       error "held routes: [$net getName] lost its wiring"
     }

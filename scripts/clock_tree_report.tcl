@@ -69,6 +69,12 @@ if {$spef_file ne ""} {
     if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
       $net clearGuides
       $net clearSpecial
+      # The flow keeps a held net's wiring apart from it until release (flow/clock_held_route.tcl);
+      # this session writes nothing, so the wiring is put back for extraction
+      set stash [odb::dbIntProperty_find $net held_wire]
+      if {$stash ne "NULL" && [$net getWire] eq "NULL"} {
+        [odb::dbWire_getWire [ord::get_db_block] [$stash getValue]] attach $net
+      }
       lappend held $net
     }
   }
