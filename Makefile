@@ -13,7 +13,7 @@ FLOW = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) -C $(FLOW_HOME) \
 OPENROAD_PYTHON = taskset -c $(FLOW_CPUS) openroad -python -exit -no_splash
 
 .PHONY: all kit code-table vectors test-model bench lanes32 fourstate synth floorplan place global-place \
-	check-placed check-floorplan placed-report congestion-report early cts route final clock-report trunk-report \
+	check-placed check-floorplan placed-report congestion-report early cts grt-rebalance route final clock-report trunk-report \
 	scan-shift layout-checks function ci signoff clean eco eco-route
 
 all: place
@@ -84,10 +84,20 @@ early: global-place
 cts: kit
 	$(FLOW) cts
 
-route: kit
+# The global route, then the clock rebalance's own session once on each new global route
+# (flow/clock_rebalance_run.tcl, which writes nothing unless CLOCK_REBALANCE is set)
+REBALANCE_DONE = $(FLOW_RESULTS)/5_1_rebalance.done
+grt-rebalance: kit
+	$(FLOW) grt
+	if [ ! $(REBALANCE_DONE) -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_rebalance_run.tcl RUN_LOG_NAME_STEM=5_1_rebalance && \
+	  touch $(REBALANCE_DONE); \
+	fi
+
+route: grt-rebalance
 	$(FLOW) route
 
-final: kit
+final: grt-rebalance
 	$(FLOW) finish
 
 # Post-route ECO
@@ -184,7 +194,7 @@ ci:
 
 # Full rebuild and sign-off
 # Every check runs, so that a failing sign-off still leaves the project's own reports.
-signoff: kit
+signoff: grt-rebalance
 	$(FLOW) finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \

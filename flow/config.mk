@@ -151,8 +151,8 @@ export TRUNK_ROUTE_FIRST ?= 0
 # router put clock_spine_1_net on met1 and met2 across the decoder core in every run that left
 # the layers to it.
 export CLOCK_HELD_DRIVERS ?=
-# Balance the clock branches again on global-route parasitics at the end of the global-route
-# stage (flow/clock_rebalance.tcl), off by default.
+# Balance the clock branches again on global-route parasitics, in a session of its own between
+# global and detailed routing (flow/clock_rebalance_run.tcl, Makefile grt-rebalance), off by default.
 export CLOCK_REBALANCE ?= 0
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's

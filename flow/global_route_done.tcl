@@ -2,15 +2,6 @@
 
 set flow_scripts [file dirname [info script]]
 
-# Balance the clock branches again on global-route parasitics (flow/clock_rebalance.tcl)
-# It edits the database outside the resizer, after which the resizer stops in the same session on
-# EST-0104 (xr), so it comes after this stage's repairs, and the detailed-route stage's own session
-# repairs the timing that it moves (flow/route_slew_repair.tcl).
-if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
-  source $flow_scripts/clock_rebalance.tcl
-  rebalance_clocks 3
-}
-
 # Repair antennas again with a margin on the ratio, by diodes alone
 # The flow's own rounds repair each net to the limit itself, and the longer wires of detailed
 # routing then broke it on 161 nets of the first pass. A margin of 30% leaves room for them.

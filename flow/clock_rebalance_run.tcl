@@ -1,0 +1,31 @@
+# Clock rebalance session between global and detailed routing
+#
+# The make targets run this once on each new global route (Makefile, grt-rebalance). With
+# CLOCK_REBALANCE set it balances the clock branches again on the global route's parasitics
+# (flow/clock_rebalance.tcl), repairs the antennas of the nets that it routed again, and writes
+# the global route back; otherwise it writes nothing.
+# It runs in a session of its own for two reasons:
+# - Run at the end of the global-route stage's own session, the same rounds read an SRAM clock pin
+#   0.93 ns later than a fresh session of the same global route, aimed at 4.558 ns instead of
+#   3.880 ns, and left core_clk at 4.887 ns and 1.447 ns at ss (xg, against xb's 4.121 and 0.759).
+#   The cause was not traced.
+# - It edits the database outside the resizer, after which the resizer stops in the same session
+#   on EST-0104 (xr), so the detailed-route stage's repairs need a session of their own.
+source $::env(SCRIPTS_DIR)/load.tcl
+if {![info exists ::env(CLOCK_REBALANCE)] || !$::env(CLOCK_REBALANCE)} {
+  puts "Clock rebalance: off"
+  exit
+}
+load_design 5_1_grt.odb 5_1_grt.sdc
+set flow_scripts [file dirname [file normalize [info script]]]
+source $flow_scripts/route_setup.tcl
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+pin_access
+estimate_parasitics -global_routing
+source $flow_scripts/clock_rebalance.tcl
+rebalance_clocks 3
+repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+check_placement -verbose
+source $flow_scripts/supplies.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
