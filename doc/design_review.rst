@@ -200,18 +200,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P3
      - The budget keeps 0.07 ns back, less than the error of straight-line fits used beyond their data, and leaves out IR drop, coupling between the two spines and the via stacks of each stage.
      - high
-     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. The held spine nets (``flow/clock_held_route.tcl``) build the spine the plan assumes, and at global route they take 0.86 to 1.10 ns off ``core_clk``'s latest arrival; no routed tree with them has been read with sign-off's extraction yet. Open.
-     - ``a1``, ``a2`` (``runs/clock_tree.rst``, Ninth pass).
+     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. The held spine nets (``flow/clock_held_route.tcl``) build the spine the plan assumes, and at global route they take 0.86 to 1.10 ns off ``core_clk``'s latest arrival. Routed and rebalanced (``xb``) and read with the kit's extraction rules, the tree comes to 4.254 ns at ss, still 0.75 ns over 3.5 ns; the budget's lines were not refitted to it. Open.
+     - ``a1``, ``a2`` (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass).
    * - P4
      - The budget bounds only the far-east branch. Near taps may drive 0.25 pF, gates off the latest branch have no limit, the tree builder sets ``hclk``'s levels, and the balancing target is read with parasitics that exist only after routing.
      - medium
-     - Confirmed. On ``route-18`` the latest branch carries two balancing stages, since by placement estimates it was 0.5 ns early, and its driver's 0.53 pF made it the latest once routed. The budget table now gives ``route-18``'s column and names each line over its budget. ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they built 46% more tree pins and loaded the spine (``c1``, 6.881 ns at global route against 5.945 ns). Balancing still reads placement estimates. Open.
-     - ``c1``; ``c2``, which held only the gates, ended in the tree stage without a status (``runs/clock_tree.rst``, Ninth pass).
+     - Confirmed. On ``route-18`` the latest branch carries two balancing stages, since by placement estimates it was 0.5 ns early, and its driver's 0.53 pF made it the latest once routed. The budget table now gives ``route-18``'s column and names each line over its budget. ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they built 46% more tree pins and loaded the spine (``c1``, 6.881 ns at global route against 5.945 ns). The tree stage's balancing reads placement estimates, which give a held spine net twice its extracted capacitance; ``CLOCK_REBALANCE`` now reads the branches again on the global route, and on ``xb`` the tree pins over 0.5 ns fell to none at ss once routed. The near taps' and the gates' loads are not bounded yet. Open.
+     - ``c1``; ``c2``, which held only the gates, ended in the tree stage without a status (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass).
    * - P5
      - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
      - medium
-     - Confirmed. It is the case of V3: the stage drives the tap's wire. On ``route-18`` the latest branch carries two stages, 0.415 and 0.304 ns. Open with P4.
-     - ``route-18`` (specification, Clock tree budget).
+     - Confirmed. It is the case of V3: the stage drives the tap's wire. On ``route-18`` the latest branch carries two stages, 0.415 and 0.304 ns. On ``xb`` the rebalanced tree's latest branch keeps one stage of 0.476 ns at global route, and the routed skew is 0.752 ns at ss. Open with P4.
+     - ``route-18`` (specification, Clock tree budget); ``xb`` (``runs/clock_tree.rst``, Tenth pass).
    * - P6
      - Only the port and root are shared between west and east registers, so about 0.4 ns of derate difference plus skew falls on every path across branches, which costs hold buffers and setup, and the west branches need about 1 ns of padding.
      - medium
@@ -270,8 +270,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - X3
      - The budget's two largest lines were never built: no balancing on the latest branch, and the first spine net on met3 across the decoder core.
      - high
-     - Confirmed. The spine and root nets of both clocks can now be routed first and held on met3 and met4 by construction (``CLOCK_HELD_DRIVERS``); held alone they route with no met1 or met2 run and no violation. At global route ``core_clk``'s latest arrival falls from 5.945 to 4.843 ns and the tt tree pins over 0.5 ns from 11 to 0. Balancing on the latest branch is not yet removed (P4, P5). Not in release 1.3.
-     - ``a1``, ``a2``, routed probe ``xa`` (``runs/clock_tree.rst``, Ninth pass).
+     - Confirmed, and built on main, not in release 1.3. The spine and root nets of both clocks are routed first and held on met3 and met4 by construction (``CLOCK_HELD_DRIVERS``), and the clock branches are balanced again on the global route in a session of their own, aimed at the latest branch with its stages taken out (``CLOCK_REBALANCE``); both are off by default until a clean run. Routed (``xb``), every spine and root net lies on met3 and met4 with nothing below, and with the kit's extraction ``core_clk`` comes to 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, against 4.998 ns, 1.008 ns and 17 on ``route-20``. Five branches end with no stage; the latest keeps one, since taking it out would put it 0.34 ns early. Insertion delay and skew still miss their targets. Open.
+     - ``a1``, ``a2``, ``xa``, ``xb``, ``xg`` (``runs/clock_tree.rst``, Ninth and Tenth passes).
    * - X4
      - The west tenth of the strip holds no logic, so the farthest sinks are about 0.4 mm farther from the clock pin than the outline requires.
      - medium
@@ -280,8 +280,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - X5
      - The trunk's best attempt (trunk first) was never read at the end of detailed routing, and the fewer-levels attempt stopped on ORD-2008.
      - medium
-     - Confirmed in part. Routed alone with met3 and met4 only, the whole trunk passes the trunk report with no wire outside the rule, so the pins and the rule allow it. Held as special wiring through the rest of the route, the trunk stopped the flow's pin access with a crash, with 535, 533 and 449 nets held. No trunk-first route was taken to the end. Open.
-     - ``t1``, ``t4`` (``runs/routing.rst``, Tenth pass).
+     - Confirmed. Routed alone with met3 and met4 only, the whole trunk passes the trunk report with no wire outside the rule, so the pins and the rule allow it. Held as special wiring through the rest of the route, the trunk stopped the flow's pin access with a crash, with 535, 533 and 449 nets held. The trunk-first route taken to the end (``tf1``, on ``route-20``'s tree) converged in fifteen iterations with no violation and no antenna net, put every spine net on met3 and met4 and took ``core_clk`` to 4.551 ns and 0.843 ns, but left 1,320 trunk wires outside the rule against 1,446, most on the tap nets beside the branch drivers' pins, and 0.24 ns less setup. The trunk stays pending. Open.
+     - ``t1``, ``t4`` (``runs/routing.rst``, Tenth pass); ``tf1`` (``runs/routing.rst``, Eleventh pass).
    * - X6
      - P3, P4, P5, P9, P10 and P14 had no covering run.
      - low

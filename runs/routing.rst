@@ -537,3 +537,53 @@ Holding the whole trunk through the rest of the route failed in the tool. With t
      - no crash
 
 The held via stacks leave a few neighbouring pins without an access point, and the writer then crashes instead of reporting them. No trunk-first route was taken to the end of detailed routing in this pass: ``route-19`` stopped in its antenna repair, and the twelve threads went to the release run (``signoff.rst``, Ninth pass). The fewer-levels attempt (``trk-s9-fewer``) was replaced by the held trunk, which aims at the pin connections. The trunk stays in the pending list with ``route-18``'s 1,446 wires.
+
+Eleventh pass: the trunk-first route taken to the end
+-----------------------------------------------------
+
+``tf1`` took the trunk-first route (``TRUNK_ROUTE_FIRST=1``, ``flow/trunk_route.tcl``) to the end of the detailed-route stage. It started from ``route-20``'s clock-tree database, so with release 1.3's netlist, tree and early clock, and ran main's global-route and detailed-route stages (7f6fb5f) on seven threads, on CPUs 8 to 14 beside other probes. The trunk alone took 135,295 um of global route with no overflow, two met3 and two met4 tracks were held for it in 16,598 gcells, and the global route of every net then ended with no overflow, where ``route-s9-1`` had 11. The detailed router went 67,556, 38,340, 34,640, 8,361, 2,568, 1,035, 554, 399, 297, 251, 58, 10, 2, 2 and 0 violations in fifteen iterations; ``route-20`` went from 50,980 to none in ten, and ``route-s9-1``, on three threads, was stopped at 73 after fourteen. Five antenna rounds put in 246, 45, 6, 2 and 1 diodes and left no antenna net. The stage took 2 h 59 min.
+
+Its routed database was read with the flow's probe extraction (``flow/eco_extract.tcl``: the kit's max rules for the slow corner and min rules for the fast one). ``route-20``'s routed database, read the same way, gives the clock report's figures of sign-off exactly (4.998 ns, 1.008 ns, 17 pins), so the two compare like for like:
+
+.. list-table:: ``tf1`` against ``route-20``, routed, function mode, ss
+   :header-rows: 1
+
+   * - Item
+     - ``route-20``
+     - ``tf1``
+   * - trunk wires outside the rule
+     - 1,446
+     - 1,320
+   * - ``clock_spine_1_net`` below met3 (um)
+     - 715
+     - 16
+   * - ``core_clk`` insertion, skew (ns)
+     - 4.998, 1.008
+     - 4.551, 0.843
+   * - ``core_clk`` tree pins over 0.5 ns
+     - 17
+     - 11
+   * - ``hclk`` insertion, skew (ns)
+     - 3.447, 0.273
+     - 3.178, 0.321
+   * - worst setup, worst hold, probe extraction (ns)
+     - +0.43, +0.05
+     - +0.19, +0.01
+   * - detailed-route violations, antenna nets at the end
+     - 0, 0
+     - 0, 0
+
+The trunk report on ``tf1``:
+
+.. code-block:: text
+
+   trunk report: 5_route.odb, 535 trunk nets
+     met3: rule width 0.60 um, spacing 0.60 um, 61831 um of trunk wire, widths [0.6]
+     met4: rule width 0.60 um, spacing 0.60 um, 36981 um of trunk wire, widths [0.6]
+     4529 pin access wires within 1.5 um of a pin
+     spine net clock_spine_1_net: 1340 um on met3 and met4, 16 um below
+     spine net clock_spine_2_net: 1346 um on met3 and met4, 20 um below
+     spine net core_clk_root: 1564 um on met3 and met4, 14 um below
+   trunk report: FAIL (1320 problems)
+
+Taking the trunk first puts every spine net on met3 and met4 and takes 0.45 ns off ``core_clk``'s latest arrival without any other change, but it leaves 1,320 trunk wires outside the rule. The report's first forty are on the tap nets, ``clock_tap_1_net`` most of all: met1 runs of up to 49 um and met2 runs of up to 38 um among the branch drivers' pins round x = 1,420 to 1,670 um, where the tap's held tracks end. They were not traced further. The signals routed round the held tracks cost 0.24 ns of setup on the probe's reading. The trunk stays in the pending list with release 1.3's 1,446 wires (``route-20``), its best attempt ``tf1`` at 1,320, and the held trunk of the tenth pass, which aims at the pin connections and stopped on the pin-access crash.

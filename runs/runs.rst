@@ -1025,7 +1025,7 @@ Every flow run that decided something, with its slow-corner figures in function 
      - ``clock_tree.rst``, Ninth pass
    * - a2
      - global route from ``route-18``'s tree with both clocks' root and spine nets held: ``core_clk`` 4.843 ns and 1.285 ns, ``hclk`` 3.324 ns and 0.646 ns at ss, none over 0.5 ns at tt
-     - -0.45
+     - -0.28 (read again with the held nets loaded, tenth pass; -0.45 read without their wire)
      - -
      - -
      - allowed
@@ -1078,14 +1078,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``read_port.rst``
    * - xa
-     - global route from ``x1``'s tree with both clocks' root and spine nets held: ``core_clk`` 4.771 ns and 1.099 ns at ss, none over 0.5 ns at tt; read port -0.210 ns, output stage -0.46 ns at global route; first detailed-route start stopped on DRT-0218 (the held routes ran again in that stage), restarted
-     - -0.46
+     - global route from ``x1``'s tree with both clocks' root and spine nets held: ``core_clk`` 4.771 ns and 1.099 ns at ss, none over 0.5 ns at tt; read again with the held nets loaded (tenth pass), read port -0.035 ns and output stage -0.29 ns, where the ninth pass read -0.210 and -0.46 ns without their wire; first detailed-route start stopped on DRT-0218 (the held routes ran again in that stage), restarted; the machine's restart ended that route in its first antenna round. Routed again from its global route on eight threads (tenth pass): the router reached no violation and five antenna rounds (334, 43, 27, 17 and 8 diodes) left no antenna net in 2 h 26 min, and the release of the held nets then stopped on ``core_clk_root lost its wiring``, so no routed database was written
+     - -0.29
      - -
      - -
      - allowed
-     - none after the first pass; 14 in the first antenna round's reroute when this pass ended
+     - none at the end of the stage
      - -
-     - ``clock_tree.rst``, Ninth pass
+     - ``clock_tree.rst``, Ninth and Tenth passes
    * - handoff-5
      - ``make handoff`` and ``make handoff-spoil`` on ``route-20``'s database, two threads: every view passes with ``handoff-4``'s figures, 6 of 6 spoils caught
      - -
@@ -1113,5 +1113,32 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``clock_tree.rst``, Ninth pass
+   * - tf1
+     - trunk first (``TRUNK_ROUTE_FIRST=1``) from ``route-20``'s tree through main's route stages (7f6fb5f), seven threads: global route with no overflow, detailed routing 67,556 to 0 in fifteen iterations, five antenna rounds (246, 45, 6, 2, 1 diodes) to none, 2 h 59 min; trunk report 1,320 wires outside the rule against 1,446, every spine net on met3 and met4; ``core_clk`` 4.551 ns and 0.843 ns with 11 pins over 0.5 ns at ss, ``hclk`` 3.178 ns and 0.321 ns (probe extraction, which reads ``route-20`` as sign-off does)
+     - +0.19
+     - 0.00
+     - +0.01
+     - none
+     - 0
+     - -
+     - ``routing.rst``, Eleventh pass
+   * - xr
+     - the clock rebalance in the detailed-route stage's set-up on ``xa``'s global route, four threads: stopped on reading an arrival before the timing graph existed (segmentation fault), then on the global router's incremental start after a net had been destroyed (segmentation fault), then on the format of its last report; its fourth start rebalanced (86 and 3 stages in two rounds) and the resizer then stopped on EST-0104, so the rebalance moved to the end of the global-route stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``clock_tree.rst``, Tenth pass
+   * - xb
+     - ``xa``'s global route with the clock rebalance (86, 3 and 0 stages in three rounds) and its antenna round, eight threads: ``core_clk`` 4.121 ns and 0.759 ns at ss, 21 pins over 0.5 ns at ss and none at tt, ``hclk`` 2.915 ns and 0.137 ns, read port +0.438 ns, at global route; the detailed-route stage's repair took setup from -0.30 to +0.02 ns on its estimates, and its router went 52,163 to 0 in twelve iterations
+     - -0.30 at global route
+     - -
+     - +0.02
+     - none
+     - 0
+     - -
+     - ``clock_tree.rst``, Tenth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
