@@ -146,14 +146,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
 # from met3 to met1, and the router's first iteration left 63,267 violations against 49,531
 # (grt-s8-5 and route-s8-1 against route-14, runs/routing.rst).
 export TRUNK_ROUTE_FIRST ?= 0
-# Route the core clock's spine nets alone on met3 and met4 before global routing, and hold them
-# as special wiring until detailed routing is done (flow/clock_held_route.tcl). The global
+# Route both clocks' root and spine nets alone on met3 and met4 before global routing, and hold
+# them as special wiring until detailed routing is done (flow/clock_held_route.tcl). The global
 # router put clock_spine_1_net on met1 and met2 across the decoder core in every run that left
-# the layers to it.
-export CLOCK_HELD_DRIVERS ?=
+# the layers to it. Holding core_clk's spines alone cost hclk's spine its met3 room (a1), so both
+# clocks' are held (a2). An empty list holds none.
+export CLOCK_HELD_DRIVERS ?= clock_root clock_spine_1 clock_spine_2 bus_clock_root bus_clock_spine_1 bus_clock_spine_2
 # Balance the clock branches again on global-route parasitics, in a session of its own between
-# global and detailed routing (flow/clock_rebalance_run.tcl, Makefile grt-rebalance), off by default.
-export CLOCK_REBALANCE ?= 0
+# global and detailed routing (flow/clock_rebalance_run.tcl, Makefile grt-rebalance). With the held
+# spines, the routed probe xb read core_clk at 4.254 ns and 0.752 ns with no tree pin over 0.5 ns
+# at ss, against 4.998 ns, 1.008 ns and 17 pins on route-20 (runs/clock_tree.rst, Tenth pass).
+export CLOCK_REBALANCE ?= 1
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's
 # edge, where the router counts no vertical track (8 gcells, one track each, at met2 0.1).

@@ -1132,12 +1132,21 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``clock_tree.rst``, Tenth pass
    * - xb
-     - ``xa``'s global route with the clock rebalance (86, 3 and 0 stages in three rounds) and its antenna round, eight threads: ``core_clk`` 4.121 ns and 0.759 ns at ss, 21 pins over 0.5 ns at ss and none at tt, ``hclk`` 2.915 ns and 0.137 ns, read port +0.438 ns, at global route; the detailed-route stage's repair took setup from -0.30 to +0.02 ns on its estimates, and its router went 52,163 to 0 in twelve iterations
-     - -0.30 at global route
-     - -
-     - +0.02
+     - ``xa``'s global route with the clock rebalance (86, 3 and 0 stages in three rounds) and its antenna round, eight threads: ``core_clk`` 4.121 ns and 0.759 ns at ss, 21 pins over 0.5 ns at ss and none at tt, ``hclk`` 2.915 ns and 0.137 ns, read port +0.438 ns, at global route; the detailed-route stage's repair took setup from -0.30 to +0.02 ns on its estimates, its router went 52,163 to 0 in twelve iterations, three antenna rounds (313, 38, 3 diodes) left none, and the held nets were released with their own wiring, 1 h 23 min; routed, with the kit's extraction: ``core_clk`` 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, ``hclk`` 3.148 ns and 0.375 ns, every spine net on met3 and met4, 1,285 trunk wires outside the rule on 456 trunk nets
+     - +0.80
+     - 0.00
+     - +0.04
      - none
      - 0
+     - -
+     - ``clock_tree.rst``, Tenth pass
+   * - xg
+     - main's global-route stage (d8e5af9) from ``x1``'s tree with the held spines and the rebalance at the end of the stage's own session, seven threads: the rounds read the channel memory's ``clk0`` 0.93 ns later than a fresh session does, aimed at 4.558 ns and left ``core_clk`` at 4.887 ns and 1.447 ns with 29 pins over 0.5 ns at ss; the rebalance moved to a session of its own
+     - -0.07
+     - -
+     - -
+     - none
+     - -
      - -
      - ``clock_tree.rst``, Tenth pass
 
