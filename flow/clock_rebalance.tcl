@@ -154,10 +154,14 @@ proc rebalance_remove_stage {stage} {
 }
 
 # Put a clkbuf_8 ahead of a pin, a fraction of the way from its net's driver, as the tree stage does
+# Its output net takes the suffix _net, as flow/unique_names.tcl gives the tree stage's nets: a
+# net named as its driver stops the Verilog netlist from being read back (xb's sign-off stopped on
+# u_c0/u_sram_clk0_delay_0 in its gate-level steps).
 proc rebalance_add_stage {iterm prefix fraction} {
   set block [ord::get_db_block]
   set index 0
-  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL" || \
+           [$block findNet ${prefix}_${index}_net] ne "NULL"} {
     incr index
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
@@ -167,7 +171,7 @@ proc rebalance_add_stage {iterm prefix fraction} {
   $inst setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
     [expr {int($from_y + $fraction * ($to_y - $from_y))}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${prefix}_$index]
+  set output [odb::dbNet_create $block ${prefix}_${index}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect [$iterm getNet]
   $iterm disconnect
