@@ -1132,10 +1132,10 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``clock_tree.rst``, Tenth pass
    * - xb
-     - ``xa``'s global route with the clock rebalance (86, 3 and 0 stages in three rounds) and its antenna round, eight threads: ``core_clk`` 4.121 ns and 0.759 ns at ss, 21 pins over 0.5 ns at ss and none at tt, ``hclk`` 2.915 ns and 0.137 ns, read port +0.438 ns, at global route; the detailed-route stage's repair took setup from -0.30 to +0.02 ns on its estimates, its router went 52,163 to 0 in twelve iterations, three antenna rounds (313, 38, 3 diodes) left none, and the held nets were released with their own wiring, 1 h 23 min; routed, with the kit's extraction: ``core_clk`` 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, ``hclk`` 3.148 ns and 0.375 ns, every spine net on met3 and met4, 1,285 trunk wires outside the rule on 456 trunk nets
-     - +0.80
+     - ``xa``'s global route with the clock rebalance (86, 3 and 0 stages in three rounds) and its antenna round, eight threads: ``core_clk`` 4.121 ns and 0.759 ns at ss, 21 pins over 0.5 ns at ss and none at tt, ``hclk`` 2.915 ns and 0.137 ns, read port +0.438 ns, at global route; the detailed-route stage's repair took setup from -0.30 to +0.02 ns on its estimates, its router went 52,163 to 0 in twelve iterations, three antenna rounds (313, 38, 3 diodes) left none, and the held nets were released with their own wiring, 1 h 23 min; routed, with the kit's extraction: ``core_clk`` 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, ``hclk`` 3.148 ns and 0.375 ns, every spine net on met3 and met4, 1,285 trunk wires outside the rule on 456 trunk nets; sign-off on its build (``so-xb``, not a clean run): setup +0.805 ns and hold +0.080 ns, routing, DRC, LVS and antenna clean, no clock-tree pin over 0.5 ns at any corner; failed electrical (``hrdata[19]`` at 1.181 ns against 1.0 ns), the gate-level steps (three added nets named as their stages) and record
+     - +0.805
      - 0.00
-     - +0.04
+     - +0.080
      - none
      - 0
      - -
