@@ -1150,4 +1150,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``clock_tree.rst``, Tenth pass
 
+   * - route-21
+     - candidate for the next release: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of fc29169 (held spines and rebalance on by default), ``build/`` empty; 543ed45, which changes only ``flow/clock_rebalance.tcl``, was pulled into the checkout while the run was in the global-route stage, before the rebalance session read that file. Rebalance 83, 4 and 3 stages in three rounds, branch ends 3.662 to 4.168 ns at global route; detailed routing 54,109 to 0 in ten iterations; antenna rounds and sign-off still running when this record was written
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clock_tree.rst``, Tenth pass
+
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
