@@ -270,7 +270,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - X3
      - The budget's two largest lines were never built: no balancing on the latest branch, and the first spine net on met3 across the decoder core.
      - high
-     - Confirmed, and built on main, not in release 1.3. The spine and root nets of both clocks are routed first and held on met3 and met4 by construction (``CLOCK_HELD_DRIVERS``), and the clock branches are balanced again on the global route in a session of their own, aimed at the latest branch with its stages taken out (``CLOCK_REBALANCE``); both are on by default on main since fc29169, and its clean candidate run is ``route-21``. Routed (``xb``), every spine and root net lies on met3 and met4 with nothing below, and with the kit's extraction ``core_clk`` comes to 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, against 4.998 ns, 1.008 ns and 17 on ``route-20``. Five branches end with no stage; the latest keeps one, since taking it out would put it 0.34 ns early. Insertion delay and skew still miss their targets. Open.
+     - Confirmed, and built on main, not in release 1.3. The spine and root nets of both clocks are routed first and held on met3 and met4 by construction (``CLOCK_HELD_DRIVERS``), and the clock branches are balanced again on the global route in a session of their own, aimed at the latest branch with its stages taken out (``CLOCK_REBALANCE``); both are on by default on main since fc29169, and their clean candidate run ``route-21`` passes every sign-off check but the record of release 1.3's figures, with ``core_clk`` at 4.281 ns and 0.776 ns at ss and no tree pin over 0.5 ns at any corner. Routed (``xb``), every spine and root net lies on met3 and met4 with nothing below, and with the kit's extraction ``core_clk`` comes to 4.254 ns and 0.752 ns at ss with no tree pin over 0.5 ns, against 4.998 ns, 1.008 ns and 17 on ``route-20``. Five branches end with no stage; the latest keeps one, since taking it out would put it 0.34 ns early. Insertion delay and skew still miss their targets. Open.
      - ``a1``, ``a2``, ``xa``, ``xb``, ``xg`` (``runs/clock_tree.rst``, Ninth and Tenth passes).
    * - X4
      - The west tenth of the strip holds no logic, so the farthest sinks are about 0.4 mm farther from the clock pin than the outline requires.

@@ -1151,11 +1151,11 @@ Every flow run that decided something, with its slow-corner figures in function 
      - ``clock_tree.rst``, Tenth pass
 
    * - route-21
-     - candidate for the next release: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of fc29169 (held spines and rebalance on by default), ``build/`` empty; 543ed45, which changes only ``flow/clock_rebalance.tcl``, was pulled into the checkout while the run was in the global-route stage, before the rebalance session read that file. Rebalance 83, 4 and 3 stages in three rounds, branch ends 3.662 to 4.168 ns at global route; detailed routing 54,109 to 0 in ten iterations; antenna rounds and sign-off still running when this record was written
-     - -
-     - -
-     - -
-     - -
+     - candidate for the next release: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of fc29169 (held spines and rebalance on by default), ``build/`` empty, from 12:59; 543ed45, which changes only ``flow/clock_rebalance.tcl``, was pulled into the checkout while the run was in the global-route stage, before the rebalance session read that file. Rebalance 83, 4 and 3 stages in three rounds, branch ends 3.662 to 4.168 ns at global route; detailed routing 54,109 to 0 in ten iterations, three antenna rounds (228, 36, 5 diodes) to none, the held nets released with their wiring; detailed-route stage 1 h 15 min. Sign-off (``signoff-16``): **SIGNOFF FAIL ldpc_decoder: 29 passed; failed: record** (its figures are ``route-20``'s: setup 0.761 against 0.433 ns, excepted endpoints 1,554 against 1,586); setup +0.761 ns, hold +0.048 ns, power 120.45 mW, 31,585 synthesized cells. Read with the probe extraction beside it: ``core_clk`` 4.281 ns and 0.776 ns at ss with no tree pin over 0.5 ns, 1.570 ns and 0.329 ns at ff, ``hclk`` 3.162 ns and 0.380 ns; trunk report 1,313 wires outside the rule on 457 trunk nets, every spine net on met3 and met4
+     - +0.761
+     - 0.00
+     - +0.048
+     - none
      - 0
      - -
      - ``clock_tree.rst``, Tenth pass
