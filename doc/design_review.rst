@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it, and a fifth (W1 to W6) from the records of release 1.1 and ``route-15``. The set P1 to P14 comes from one reviewer who had only the requirements and the changed clock plan with its stage budget; nothing was run for it. The last set (X1 to X6) comes from a reading of the records of release 1.2. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for a second set of cases (S1 to S5). A third set (C1 to C6) comes from a reading of the first full pass's run records, flow scripts, RTL and reports, in which nothing was run; each was then confirmed or refuted by the runs named. A fourth set (V1 to V7) comes in the same way from the records of release 1.0 and of the runs after it, and a fifth (W1 to W6) from the records of release 1.1 and ``route-15``. The set P1 to P14 comes from one reviewer who had only the requirements and the changed clock plan with its stage budget; nothing was run for it. The set X1 to X6 comes from a reading of the records of release 1.2, and the last (Y1 to Y6) from a reading of release 1.3 and of ``route-21``. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``), test or flow run that covers it. A row marked open has its fix in the specification but no covering run yet.
 
 .. list-table::
    :header-rows: 1
@@ -200,18 +200,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P3
      - The budget keeps 0.07 ns back, less than the error of straight-line fits used beyond their data, and leaves out IR drop, coupling between the two spines and the via stacks of each stage.
      - high
-     - Confirmed. The fits' rms errors are now given (0.002 to 0.014 ns), but the spine stages' lines extrapolate to input slews no routed net has shown. The held spine nets (``flow/clock_held_route.tcl``) build the spine the plan assumes, and at global route they take 0.86 to 1.10 ns off ``core_clk``'s latest arrival. Routed and rebalanced (``xb``) and read with the kit's extraction rules, the tree comes to 4.254 ns at ss, still 0.75 ns over 3.5 ns; the budget's lines were not refitted to it. Open.
-     - ``a1``, ``a2`` (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass).
+     - Confirmed, and open. The held spine nets (``flow/clock_held_route.tcl``) build the spine the plan assumes. On ``route-22``, release 1.4's run, the budget's ``route-22`` column shows the second spine stage at 0.539 ns against 0.48 ns (0.892 ns on ``route-18``), but the first at 0.494 ns against 0.43 ns: held on met3, its net extracts at 0.251 pF, and with little resistance in the wire the inverter sees the whole load, which the fits, made on nets that ran partly on met1 and met2, do not give. The fits were not refitted to held nets. Insertion delay misses by 0.78 ns, far more than the 0.07 ns held back, so the reserve is not what decides it.
+     - ``a1``, ``a2`` (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass); ``route-22`` (specification, Clock tree budget).
    * - P4
      - The budget bounds only the far-east branch. Near taps may drive 0.25 pF, gates off the latest branch have no limit, the tree builder sets ``hclk``'s levels, and the balancing target is read with parasitics that exist only after routing.
      - medium
-     - Confirmed. On ``route-18`` the latest branch carries two balancing stages, since by placement estimates it was 0.5 ns early, and its driver's 0.53 pF made it the latest once routed. The budget table now gives ``route-18``'s column and names each line over its budget. ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they built 46% more tree pins and loaded the spine (``c1``, 6.881 ns at global route against 5.945 ns). The tree stage's balancing reads placement estimates, which give a held spine net twice its extracted capacitance; ``CLOCK_REBALANCE`` now reads the branches again on the global route, and on ``xb`` the tree pins over 0.5 ns fell to none at ss once routed. The near taps' and the gates' loads are not bounded yet. Open.
-     - ``c1``; ``c2``, which held only the gates, ended in the tree stage without a status (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass).
+     - Confirmed, and open. ``CLOCK_REBALANCE`` reads the branches again on the global route, and on ``route-22`` no tree pin is over 0.5 ns at any corner. But the tap of column 2 drives 18 loads on 0.33 pF, since the rebalance's stages hang on it beside 12 branch drivers and gates, and the rebalance read the held spine nets 30% light, so its target was off by 0.29 to 0.34 ns in columns 2 and 3 and the latest branch kept a stage (``runs/clock_tree.rst``, Eleventh pass). ``CLOCK_GROUP_SPAN``, ``CLOCK_TAP_FANOUT`` and ``CLOCK_LEVEL_SPAN`` hold gates, taps and levels to the budget's loads; applied to every group they loaded the spine (``c1``). The near taps' and the gates' loads are not bounded.
+     - ``c1``, ``c2`` (``runs/clock_tree.rst``, Ninth pass); ``xb`` (Tenth pass); ``route-22`` (Eleventh pass).
    * - P5
      - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
      - medium
-     - Confirmed. It is the case of V3: the stage drives the tap's wire. On ``route-18`` the latest branch carries two stages, 0.415 and 0.304 ns. On ``xb`` the rebalanced tree's latest branch keeps one stage of 0.476 ns at global route, and the routed skew is 0.752 ns at ss. Open with P4.
-     - ``route-18`` (specification, Clock tree budget); ``xb`` (``runs/clock_tree.rst``, Tenth pass).
+     - Confirmed, and open with P4. A stage costs 0.27 ns only when it drives a short net: on ``route-22`` the latest branch's stage drives the gate over 0.062 pF and takes 0.511 ns with its input wire. The registers of one branch spread up to 0.306 ns (``clock_branch_6_1``), not 0.19 ns. ``route-22``'s skew is 0.776 ns.
+     - ``route-18``, ``route-22`` (specification, Clock tree budget); ``xb`` (``runs/clock_tree.rst``, Tenth pass).
    * - P6
      - Only the port and root are shared between west and east registers, so about 0.4 ns of derate difference plus skew falls on every path across branches, which costs hold buffers and setup, and the west branches need about 1 ns of padding.
      - medium
@@ -287,3 +287,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - Confirmed. P9, P10 and P14 are answered from ``route-18``'s routed tree in the specification's budget, and P3, P4 and P5 name the runs of this pass and stay open.
      - The rows above.
+   * - Y1
+     - Main's clock work was in no release. ``route-21`` closed the clock slew at every corner and took 0.72 ns off insertion delay and 0.23 ns off skew, but it was a candidate: ``flow/clock_rebalance.tcl`` was pulled into its checkout during the run, and ``runs/signoff.csv`` held ``route-20``'s figures.
+     - high
+     - Confirmed and fixed. Commit 08ffecb records ``route-21``'s figures and changes no flow input; release 1.4's run ``route-22`` is one clean ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` of that commit, and its sign-off ends SIGNOFF PASS with every figure equal to ``route-21``'s but the simulation's run time.
+     - ``route-22``, ``signoff-17`` (``runs/signoff.rst``, Tenth pass).
+   * - Y2
+     - The earliest ``core_clk`` sinks were about 0.75 ns ahead of the latest, and the record did not say on which branch and leaf they hang or why the rebalance left them there. Failing case: ``route-21``'s skew, 0.776 ns against 0.6 ns.
+     - high
+     - Confirmed, with three causes read on ``route-21``: the rebalance loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.158 fF/um, so columns 2 and 3 arrived 0.29 to 0.34 ns later at sign-off than it read and column 0's branches were aimed early; it aimed each branch at its latest register only, so ``clock_branch_6_1`` stayed 0.216 ns early with registers 0.3 ns ahead of its latest; and it counted an SRAM pin's own stages in a branch. 422 sinks on 141 leaves of seven branches were more than 0.6 ns ahead. The attempt at these causes runs on main after release 1.4 (Eleventh pass).
+     - ``route-21`` (``runs/clock_tree.rst``, Eleventh pass).
+   * - Y3
+     - The specification's budget table stopped at ``route-18``, and the pending list's insertion row gave ``route-20``'s cause (``clock_spine_1_net`` on met1 and met2), which ``route-21`` no longer has. No line was named as the one over. Failing case: insertion 4.281 ns against 3.5 ns.
+     - medium
+     - Fixed. The budget table has ``route-22``'s column, built the same way from its latest launch path at ss on ``signoff-17``'s parasitics, and names the six lines over their budget and why; the largest is the balancing stage left on the latest branch (0.511 ns against 0). The insertion row of ``signoff/pending`` gives that figure, those lines and the best attempt.
+     - Clock tree budget, in the specification; ``signoff/pending``.
+   * - Y4
+     - An AHB output's slew changed from run to run: ``hrdata[19]`` was 1.181 ns against 1.0 ns on ``xb`` and passed on ``route-20`` and ``route-21``. Nothing in the flow kept a port's last buffer near its pin.
+     - high
+     - Confirmed. On ``route-21`` the timing-driven placement's repair had replaced 23 of the 32 ``hrdata`` port buffers by chains whose last buffer stood 0.9 to 1.45 mm from the pin, and the router put 12 of those nets mostly on met1 (``hrdata[15]``: 0.838 ns). The fix at that cause is on main after release 1.4 (Twelfth pass); release 1.4's outputs are those of ``route-21``, whose worst is ``hrdata[15]`` at 0.838 ns against 1.0 ns.
+     - ``route-21`` (``runs/routing.rst``, Twelfth pass).
+   * - Y5
+     - The run excerpts in ``runs/`` were stale: the clock and trunk reports from ``signoff-9`` (release 1.0), the verdict from the rerun ``signoff-14``, the worst setup path from ``signoff-13``.
+     - medium
+     - Fixed. ``runs/clock_report.txt``, ``runs/trunk_report.txt``, ``runs/signoff_verdict.txt`` and ``runs/worst_setup.txt`` are taken from ``route-22`` and ``signoff-17``, and each names that run in its first line.
+     - ``route-22``, ``signoff-17``.
+   * - Y6
+     - The open items were hard to read: each pending row ran to 1,000 to 1,800 characters with every attempt inline, and the README's status was three paragraphs of history.
+     - low
+     - Fixed. Each pending row gives the release run's figure, its cause, its best attempt and the record that lists every attempt (``runs/clock_tree.rst``, Attempts on core_clk; ``runs/routing.rst``, Attempts on the trunk). The README's status lists what is closed and what is open at the release commit, and the history is in ``doc/release.rst``.
+     - ``signoff/pending``, the README.

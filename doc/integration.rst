@@ -3,14 +3,14 @@ Integration notes
 
 The decoder is a hard block of 4,140.0 um by 1,191.36 um with eight SRAM macros inside. The controller places it twice, once per NAND channel. Each instance takes sectors from its channel interface at the north edge and hands corrected data to the buffer manager at the south edge. It is configured over AHB-Lite from the west end, where its clocks, resets and scan ports also enter. Both instances are the same block, so everything below applies to each of them.
 
-Sign-off passes on the database of release 1.3, but the project's own clock and trunk reports still fail (see the end). Release 1.3 is commit 2bffa44, whose flow is release 1.2's, and its release run ``route-20`` is a clean ``make signoff`` of that commit, which repeats every figure of release 1.2's release run ``route-18``, with ``signoff-15`` as its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-20`` and from the outputs of ``signoff-15``. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
+Sign-off passes on the database of release 1.4, but the project's own clock and trunk reports still fail (see the end). Release 1.4's flow, RTL and constraints are those of commit 08ffecb, and its release run ``route-22`` is a clean ``make signoff`` of that commit, with ``signoff-17`` as its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-22`` and from the outputs of ``signoff-17``. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
 
 Outline and pins
 ----------------
 
 The outline runs from (0, 0) to (4,140.0, 1,191.36) um. It was fixed at RTL freeze (the specification, section RTL freeze), and the flow takes it as given. The standard-cell rows fill the core from (5.06, 5.44) to (4,134.94, 1,185.92) um, about 5 um inside each edge. The east edge has no signal pins.
 
-The pin positions below were read with OpenROAD from the routed database of ``route-20``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
+The pin positions below were read with OpenROAD from the routed database of ``route-22``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - Layer
      - Ports
      - Range set by the floorplan (um)
-     - Pin centres in ``route-20`` (um)
+     - Pin centres in ``route-22`` (um)
    * - North
      - met2
      - ``in_data[31:0]``, ``in_valid``, ``in_last``, ``in_ready`` (35 pins)
@@ -40,7 +40,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - met3
      - ``hclk``, ``hresetn`` and the AHB-Lite slave ports (88 pins)
      - y = 359.6 to 713.7
-     - y = 360.74 to 712.98, ``hclk`` at 601.46
+     - y = 360.74 to 712.98, ``hclk`` at 616.42
    * - West
      - met3
      - ``core_clk``
@@ -59,7 +59,7 @@ Keep-outs
 
 The LEF abstract obstructs the wells, li1 and met1 to met4 over the whole outline, so no top-level wire can cross the block on those layers. Met5 carries only the block's own supply straps, which are pins of the abstract (see Power grid). The block's rule is that met5 carries no signal. A top-level signal on met5 between the straps has not been checked, so route top-level signals around the block.
 
-Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-20`` they stand as follows:
+Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-22`` they stand as follows, where the floorplan script puts them in every run:
 
 ============  ========  ===========  ==========================================================  ==================
 Row           Macros    Orientation  West edges, x (um)                                          y (um)
@@ -85,14 +85,14 @@ Join the controller's grid to both ends of every strap, at the west edge and at 
 =======  ===========================  ==============================  ==============
 Rail     Worst static drop            Where                           Run
 =======  ===========================  ==============================  ==============
-``VDD``  0.47% (8.37 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-15``
-``VSS``  0.45% (8.06 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-15``
+``VDD``  0.47% (8.41 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-17``
+``VSS``  0.45% (8.10 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-17``
 =======  ===========================  ==============================  ==============
 
 Sign-off made this analysis with these assumptions:
 
 * Ideal supplies at the 86 feed points of each rail, and the kit's layer resistances.
-* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 119.7 mW in all (``signoff-15``), or about 67 mA on each rail.
+* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 120.5 mW in all (``signoff-17``), or about 67 mA on each rail.
 * 5 mW for each SRAM, from the sign-off limits, added to what the SRAM Liberty states. The eight SRAMs come to 60.1 mW. Their real current is not known, so both drops are estimates.
 
 Current density was not checked. The drop of the controller's grid up to the strap ends adds to the block's, and the 3% limit covers both. With the block at 0.47%, the controller's grid may drop up to 2.53% at the strap ends.
@@ -100,24 +100,24 @@ Current density was not checked. The drop of the controller's grid up to the str
 Clocks
 ------
 
-``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. In ``route-20`` the 16 read row registers of the syndrome array (``u_engine/u_control/read_row``) hang on leaves of their own, fed straight from their branch drivers' nets (``flow/clock_early.tcl``). They take the clock ahead of the rest of their branches to give setup margin to the array's read paths, which they start. One of them, ``read_row[6]``, is the earliest ``core_clk`` sink at ss.
+``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. The root and spine nets of both clocks are routed first, alone, on met3 and met4, and held there through the rest of the route, and the branches are balanced again on the global route, each against its clock's latest branch, with ``clkbuf_8`` stages ahead of its gate or branch driver. In ``route-22`` the earliest ``core_clk`` sink at ss is ``u_c1/write_data_pin[7]``, alone on a leaf of the ungated branch ``clock_branch_6_1`` in column 3, and the latest is ``u_engine/u_array/syndrome[781]`` in column 2.
 
-Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 266 ``hclk`` registers in ``route-20``, 20 lie at the west end by the pin and 246 between x = 2,600 um and 3,609 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers in column 0, 16 in column 2 and 230 in column 3). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries eight ``clkbuf_8`` delay stages. Both trees can change from one run to the next, so take their figures from the run that you integrate.
+Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 266 ``hclk`` registers in ``route-22``, 20 lie at the west end by the pin and 246 between x = 3,000 um and 3,635 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers in column 0, 16 in column 2 and 230 in column 3). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries six ``clkbuf_8`` delay stages in ``route-22`` and column 2's branch three. Both trees can change from one run to the next, so take their figures from the run that you integrate.
 
-The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-15`` (``route-20``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same run, the mean over the clock's registers of each register's arrival midway between early and late. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
+The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-17`` (``route-22``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same run, the mean over the clock's registers of each register's arrival midway between early and late. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
 
 ======================  ==================  ==================  =========  ==========================
 Clock, corner           Insertion delay     Earliest sink       Skew       Mean register arrival
 ======================  ==================  ==================  =========  ==========================
-``core_clk``, ss        4.998 ns            3.990 ns            1.008 ns   4.159 ns
-``core_clk``, tt        2.753 ns            2.165 ns            0.588 ns   2.300 ns
-``core_clk``, ff        1.842 ns            1.452 ns            0.390 ns   1.539 ns
-``hclk``, ss            3.447 ns            3.174 ns            0.273 ns   3.146 ns
-``hclk``, tt            1.941 ns            1.675 ns            0.266 ns   1.801 ns
-``hclk``, ff            1.314 ns            1.132 ns            0.182 ns   1.220 ns
+``core_clk``, ss        4.281 ns            3.505 ns            0.776 ns   3.701 ns
+``core_clk``, tt        2.320 ns            1.847 ns            0.473 ns   2.037 ns
+``core_clk``, ff        1.570 ns            1.241 ns            0.329 ns   1.365 ns
+``hclk``, ss            3.162 ns            2.783 ns            0.380 ns   2.887 ns
+``hclk``, tt            1.741 ns            1.473 ns            0.269 ns   1.622 ns
+``hclk``, ff            1.180 ns            0.997 ns            0.183 ns   1.099 ns
 ======================  ==================  ==================  =========  ==========================
 
-The ``core_clk`` tree has 5,747 sinks and the ``hclk`` tree 266. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
+The ``core_clk`` tree has 5,851 sinks and the ``hclk`` tree 266. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
 
 No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-15`` the ``core_clk`` port register farthest from the mean register arrival at ss is ``u_input/in_ready``, 0.415 ns after the mean against a limit of 0.5 ns. It is on the ungated clock below ``clock_branch_4_1``, whose net is over the slew limit (see Open misses). The earliest ``hclk`` port register at ss is ``u_front_end/phase_size[1]``, 0.194 ns ahead of the mean against a limit of 0.75 ns, and none of the 57 ``hclk`` port registers is over.
 
@@ -187,7 +187,7 @@ The budgets are the specification's. Each is the part of the clock period that t
      - 12.5 inside the block, no hold check
      - 12.5 inside the block, no hold check
 
-Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-15`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.549 ns of setup slack (``scan_out[5]`` at ss) and 0.147 ns of hold slack (``hreadyout`` at ff) in function mode. The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
+Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-17`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.627 ns of setup slack (``scan_out[5]`` at ss) and 0.189 ns of hold slack (``hreadyout`` at ff) in function mode. The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
 
 Scan chains
 -----------
@@ -195,23 +195,23 @@ Scan chains
 The block has full scan with eight chains. Chains 0 to 5 shift on ``core_clk`` and chains 6 and 7 on ``hclk``. To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at 20 MHz (50 ns). In function mode, hold both at 0. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``:
 
 =====  ============  =========================  ==========================  =====================
-Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-20``
+Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-22``
 =====  ============  =========================  ==========================  =====================
-0      ``core_clk``  285.94                     294.10                      955
-1      ``core_clk``  284.58                     299.54                      955
-2      ``core_clk``  283.22                     295.46                      955
-3      ``core_clk``  281.86                     292.74                      955
-4      ``core_clk``  280.50                     290.02                      955
-5      ``core_clk``  279.14                     296.82                      956
+0      ``core_clk``  285.94                     294.10                      972
+1      ``core_clk``  284.58                     299.54                      973
+2      ``core_clk``  283.22                     295.46                      972
+3      ``core_clk``  281.86                     292.74                      973
+4      ``core_clk``  280.50                     290.02                      972
+5      ``core_clk``  279.14                     296.82                      973
 6      ``hclk``      277.78                     291.38                      133
 7      ``hclk``      276.42                     298.18                      133
 =====  ============  =========================  ==========================  =====================
 
-``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-20`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 5,997 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
+``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-22`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 6,101 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
 
-``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,731 on ``core_clk`` and 266 on ``hclk`` in ``route-20``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
+``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,835 on ``core_clk`` and 266 on ``hclk`` in ``route-22``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
 
-At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-20`` the flow's repair resized six of the ``scan_in`` buffers (``buf_6`` to ``buf_16``) and put a hold delay cell between the pin and the buffer on two ``scan_in`` ports, while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
+At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-22`` the flow's repair put a hold delay cell (``dlygate4sd3_1``) between the pin and its buffer on five ``scan_in`` ports and resized the buffer of the other three to ``buf_16``, while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
 
 Estimates
 ---------
@@ -219,31 +219,29 @@ Estimates
 The SRAMs have only a typical view, which every corner reads. The constraints derate it by 10% both ways, and by 16% late at the slow corner. These figures rest on it and are estimates:
 
 * Every timing figure of a path that starts or ends at an SRAM, at every corner, and every figure of the timing models that passes through an SRAM.
-* The power of the workload, 119.7 mW, of which 60.1 mW is in the SRAMs (``signoff-15``), and the IR drop that follows from it.
-* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-15``.
+* The power of the workload, 120.5 mW, of which 60.1 mW is in the SRAMs (``signoff-17``), and the IR drop that follows from it.
+* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-17``.
 * The clock arrival at the SRAM clock pins, whose load is the typical view's pin capacitance.
 
 Open misses
 -----------
 
-``signoff-15`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.433 ns (function mode, ss) and the worst hold slack 0.073 ns (ff, in both modes). No pin misses its slew or capacitance limit, no net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean.
+``signoff-17`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.761 ns (function mode, ss) and the worst hold slack 0.048 ns (ff, in both modes). No pin misses its slew or capacitance limit, no net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean.
 
-The project's own layout checks below fail on the database of ``route-20``, with the parasitics that ``signoff-15`` extracted. Each of these misses stands in ``signoff/pending`` with its figure.
+The project's own layout checks below fail on the database of ``route-22``, with the parasitics that ``signoff-17`` extracted. No clock-tree pin of either clock is over 0.5 ns at any corner there. Each of these misses stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Check
-     - Figure in ``route-20`` (``signoff-15``)
+     - Figure in ``route-22`` (``signoff-17``)
    * - Clock insertion delay (``make clock-report``)
-     - ``core_clk`` 4.998 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
+     - ``core_clk`` 4.281 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
    * - Clock skew (``make clock-report``)
-     - ``core_clk`` 1.008 ns at ss, against 0.6 ns. Its earliest sink there is ``read_row[6]``, on an early leaf (see Clocks). ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
-   * - Clock-tree slew (``make clock-report``)
-     - 17 ``core_clk`` tree pins over 0.5 ns at ss and 11 at tt. The 11 at tt, and 11 of the 17 at ss, are the ends of one net, from the branch driver ``clock_branch_4_1`` in column 2 to the seven upper buffers of its local tree and the three early leaves of the read row registers. The worst is 0.866 ns at ss and 0.560 ns at tt, at ``clock_local_clock_branch_4_1_level1_6/A``. The other six at ss lie on two nets. Three are on the output net of the first repeater, ``clock_spine_1``, with 0.627 ns at ``clock_spine_2/A``, the input of the second repeater, and 0.501 ns at both taps of column 1. The other three are the ends of one net in column 3, from a balancing stage above the state row to the state memories' clock gate below it, with an antenna diode beside the gate. No ``hclk`` tree pin is over at any corner, and no tree pin is over at ff.
+     - ``core_clk`` 0.776 ns at ss, against 0.6 ns. Its earliest sink there is ``u_c1/write_data_pin[7]`` (see Clocks). ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
    * - Clock trunk wiring (``make trunk-report``)
-     - 1,446 met1 and met2 wires more than 1.5 um from a pin, on 322 of the 535 trunk nets, most of them nets of the local trees below the branch drivers. Every met3 and met4 trunk wire is at the rule's 0.6 um.
+     - 1,313 met1 and met2 wires more than 1.5 um from a pin, on the 457 trunk nets. Every root and spine net lies on met3 and met4. Every met3 and met4 trunk wire is at the rule's 0.6 um.
 
 Hand-off views
 --------------
@@ -340,19 +338,19 @@ Read-back checks
 
 A model figure may be 10 ps below the block's (rounding) and 150 ps above it. The model is pessimistic for two reasons. The SDF that carries the derates holds one delay per arc and edge, so a cell with arcs of both senses (xor, xnor, a mux select) gets the worse of the two. On the routed database of run ``route-7``, that added 0.11 ns to the setup requirement of ``out_ready`` at ss_100C_1v60 at one ``xor2_1``. The model also lumps an output's wire capacitance with its load, which added up to 0.08 ns there.
 
-On the views that run ``handoff-5`` wrote from the database of ``route-20`` with the hand-off scripts of commit 2bffa44, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is on the setup requirement of ``out_ready``, 0.108 ns at ss_100C_1v60, 0.069 ns at tt_025C_1v80 and 0.052 ns at ff_n40C_1v95, and every hold figure agrees within 0.1 ps at all three corners. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
+On the views that run ``handoff-6`` wrote from the database of ``route-22`` with the hand-off scripts of commit 08ffecb, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is on the clock-to-output delay of ``out_data[42]``, 0.077 ns at ss_100C_1v60 and 0.046 ns at tt_025C_1v80, and of ``out_data[19]``, 0.034 ns at ff_n40C_1v95. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
 
-``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-5`` it caught all 6 spoiled views.
+``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-6`` it caught all 6 spoiled views.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-5`` that is 1.375 ns at ss_100C_1v60, 0.494 ns at tt_025C_1v80 and 0.318 ns at ff_n40C_1v95, each on an ``hrdata`` output. Check hold on those paths with the netlist and SPEF, or keep that margin.
+* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-6`` that is 1.342 ns at ss_100C_1v60, 0.473 ns at tt_025C_1v80 and 0.305 ns at ff_n40C_1v95, each on ``hrdata[8]``. Check hold on those paths with the netlist and SPEF, or keep that margin.
 * Models written with release 1.0's scripts (commit 8bcc0cf) are up to 22.5 ps optimistic on the hold requirements of ``hsel``, ``htrans[1]``, ``in_last`` and ``in_valid`` at ss_100C_1v60 and tt_025C_1v80. Build the views with commit d10a81c or later.
 * There is no timing model of shift mode. Time scan shift with the netlist, the SPEF and ``ldpc_decoder_shift.sdc``.
 * ``write_timing_model`` writes ``VDD`` and ``VSS`` into the models as input pins without arcs. Leave them unconnected in a timing netlist.
 * Common clock pessimism removal, which the block's own checks apply, is not in the model.
-* The views come from the database of ``route-20``, on which sign-off passes and the project's clock and trunk reports fail. The README lists what is open.
+* The views come from the database of ``route-22``, on which sign-off passes and the project's clock and trunk reports fail. The README lists what is open.
 
 Grade script and trunk report
 -----------------------------

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of the Toccoa-LDPC decoder is tag ``v1.4`` (branch ``release-1.4``). Its flow, RTL, constraints and sign-off configuration are those of commit 08ffecb, and the commits after it up to the tag change only documents and the wording of the pending list. Against release 1.3 it holds main's work since then:
+
+* the syndrome array keeps a copy of the read rows for each band of 16 row bits, so that the read port meets setup without the early clock of releases 1.2 and 1.3, which is off (``runs/read_port.rst``);
+* the root and spine nets of both clocks are routed first, alone, on met3 and met4, and held as special wiring through the rest of the route (``CLOCK_HELD_DRIVERS``, ``flow/clock_held_route.tcl``);
+* the clock branches are balanced again on the global route, in a session of their own between global and detailed routing (``CLOCK_REBALANCE``, ``flow/clock_rebalance.tcl``, ``make grt-rebalance``);
+* the clock nets' rules are taken off during the antenna rounds after detailed routing;
+* ``runs/signoff.csv`` holds the figures of ``route-21``, the clean candidate run of that flow, recorded by ``record-5``.
+
+Release run
+~~~~~~~~~~~
+
+``route-22`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of commit 08ffecb with ``build/`` empty and the locked limits beside it, started at 16:30: the flow took 2 hours 16 minutes (global routing 21 minutes, the rebalance session 4, detailed routing with its slew repair and antenna rounds 79), then sign-off 50 minutes and the layout checks 6, with the hand-off run and a routed probe beside them. Its sign-off run ``signoff-17`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, the record check included. The final netlist and DEF are byte for byte those of ``route-21``, and the rebalance and the detailed router printed the same counts: setup +0.761 ns at ss and hold +0.048 ns at ff at worst, no slew, capacitance or antenna miss, routing, DRC and LVS clean, register clock pins at 78.0 ps at worst at tt, port-register skew of 0.412 ns on ``core_clk`` and 0.299 ns on ``hclk`` at ss, 4.39 m of wire, 31,585 synthesized cells and 120.5 mW.
+
+The layout checks of ``route-22``: scan shift passes on all eight chains (6,101 flops), the four-state run passes, and the clock report finds no tree pin of either clock over 0.5 ns at ss, tt or ff, which no earlier release met. It fails at ss on ``core_clk``'s insertion delay (4.281 ns) and skew (0.776 ns), and passes at tt and ff; ``hclk`` meets every target at every corner (3.162 ns and 0.380 ns at ss). The trunk report fails with 1,313 wires on 457 trunk nets, with every root and spine net on met3 and met4. ``make signoff`` therefore exits with an error. The block is signed off by ``signoff`` and is not signed off on these layout items.
+
+Against release 1.3 nothing that it passed is given back: every sign-off check passes, setup rises from +0.433 to +0.761 ns, hold falls from +0.073 to +0.048 ns and stays met, the clock-tree slew is met at every corner where release 1.3 had 17 pins over at ss and 11 at tt, ``core_clk`` comes to 4.281 ns and 0.776 ns at ss against 4.998 ns and 1.008 ns, and scan shift and the four-state run pass.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``handoff-6`` is ``make handoff`` and ``make handoff-spoil`` on ``route-22``'s own database, in its checkout, on two CPUs, started when the flow had ended and beside the sign-off run; it took 14 minutes. Every view passes its check: the GDS with both SRAM layouts merged (470 cells, shapes on 39 layers), the abstract LEF with 232 pins and obstructions on met1 to met4, both netlists (52,211 cells without supply pins, 404,521 with them), both boundary constraint files (2 clocks, 458 port delays each), and the timing models at every corner, each written in a session of its own, whose 527 figures lie within 0.077 ns of the block's at ss_100C_1v60, 0.046 ns at tt_025C_1v80 and 0.034 ns at ff_n40C_1v95, the largest on the clock-to-output delay of ``out_data[42]`` (``out_data[19]`` at ff). ``make handoff-spoil`` caught all 6 spoiled views.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with ``route-22``'s figure, its cause, its best attempt and the record of every attempt. None is a sign-off check.
+
+* ``core_clk`` insertion delay at ss: 4.281 ns against 3.5 ns. Six lines of its latest path are over the specification's budget; the largest is the balancing stage left on the latest branch (0.511 ns). Best attempt: ``xb``, 4.254 ns.
+* ``core_clk`` skew at ss: 0.776 ns against 0.6 ns. Best attempt: ``xb``, 0.752 ns.
+* Trunk wiring: 1,313 met1 and met2 trunk wires beyond pin access on 457 trunk nets. Best attempt: ``xb``, 1,285.
+
 Release 1.3
 -----------
 

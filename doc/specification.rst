@@ -569,14 +569,16 @@ The tables follow the latest path of each clock stage by stage. Each line is the
 
 .. list-table:: ``core_clk`` at ss
    :header-rows: 1
-   :widths: 19 20 20 22 19
+   :widths: 16 16 16 18 18 16
 
    * - Stage
      - ``route-14``, ``signoff-11`` (ns)
      - ``route-15``, ``signoff-12`` (ns)
      - ``route-18``, ``signoff-13`` (ns)
+     - ``route-22``, ``signoff-17`` (ns)
      - Budget (ns)
    * - Port to the root's input
+     - 0.217
      - 0.217
      - 0.217
      - 0.217
@@ -585,48 +587,58 @@ The tables follow the latest path of each clock stage by stage. Each line is the
      - 0.375 (0.31 pF)
      - 0.371 (0.31 pF)
      - 0.374 (0.30 pF)
+     - 0.383 (0.31 pF)
      - 0.38 (0.31 pF)
    * - Spine stage 1 (``clock_spine_1``)
      - 0.398 (0.30 pF)
      - 0.422 (0.32 pF)
      - 0.381 (0.33 pF)
+     - 0.494 (0.31 pF), over its line
      - 0.43 (0.23 pF)
    * - Spine stage 2 (``clock_spine_2``)
      - 0.826 (0.37 pF, input slew 0.56 ns)
      - 0.782 (0.42 pF, input slew 0.53 ns)
      - 0.892 (0.37 pF), over its line
+     - 0.539 (0.38 pF, input slew 0.34 ns), over its line
      - 0.48 (0.32 pF, input slew 0.28 ns)
    * - Tap
      - 0.427 (``clock_tap_3_behind``, 0.14 pF, 7 loads)
      - 0.525 (``clock_tap_3_behind``, 0.13 pF, 7 loads)
      - 0.458 (``clock_tap_2``, 0.24 pF, 12 loads), over its line
+     - 0.510 (``clock_tap_2``, 0.33 pF, 18 loads), over its line
      - 0.38 (0.145 pF, 8 loads)
    * - Balancing stages
      - 0.659 (one ``clkbuf_8``, 0.20 pF)
      - 0.643 (one ``clkbuf_8``, 0.18 pF)
      - 0.719 (two ``clkbuf_8``), over its line
+     - 0.511 (one ``clkbuf_8``, 0.06 pF), over its line
      - 0
    * - Clock gate, or the branch driver of ungated registers
      - 0.618 (``gate_7_0``, input slew 0.54 ns)
      - 0.577 (``gate_7_0``, input slew 0.50 ns)
      - 0.773 (``clock_branch_4_1``, 0.53 pF, 10 loads), over its line
+     - 0.396 (``gate_4_1``, input slew 0.18 ns)
      - 0.46 (0.016 pF, input slew 0.22 ns)
    * - Level 1 below the gate
      - 0.437 (0.16 pF, 4 loads)
      - 0.414 (0.14 pF, 3 loads)
      - 0.869 (0.10 pF, 7 loads, input slew 0.80 ns), over its line
+     - 0.446 (0.17 pF, 7 loads), over its line
      - 0.35 (0.08 pF)
    * - Level 2
      - 0.526 (0.16 pF, 7 loads)
      - 0.548 (0.20 pF, 8 loads)
      - none
+     - 0.465 (0.11 pF, 7 loads), over its line
      - 0.39 (0.10 pF)
    * - Leaf
      - 0.336 (0.011 pF, SRAM ``clk0``)
      - 0.372 (0.021 pF, 5 registers)
      - 0.315 (0.025 pF, 6 registers)
+     - 0.319 (0.027 pF, 6 registers)
      - 0.33 (0.04 pF)
    * - Wire to the sink
+     - 0.001
      - 0.001
      - 0.001
      - 0.001
@@ -635,21 +647,25 @@ The tables follow the latest path of each clock stage by stage. Each line is the
      -
      -
      -
+     -
      - 0.07
    * - Latest arrival
      - 4.820 (``clk0`` of the state SRAM in ``g_half[1].g_field[2]``)
      - 4.872 (``write_data_pin[20]`` of the same memory)
      - 4.998 (``u_c0/write_address_pin[0]``)
+     - 4.281 (``u_engine/u_array/syndrome[781]``, column 2)
      - 3.50
    * - Earliest arrival
      - 4.011 (``u_output/combine_valid``, column 3)
      - 4.164 (``u_engine/u_array/syndrome[599]``, column 1)
      - 3.990 (``u_engine/u_control/read_row[6]``, clocked early)
+     - 3.505 (``u_c1/write_data_pin[7]``, column 3)
      - 
    * - Skew
      - 0.808
      - 0.708
      - 1.008
+     - 0.776
      - 0.46
 
 On ``route-18`` five lines are over the budget:
@@ -660,9 +676,19 @@ On ``route-18`` five lines are over the budget:
 * ``clock_branch_4_1`` drives seven level-one buffers spread over its region and the early clock's three leaves, 0.53 pF against the gate buffer's 0.08 pF, and hands its level 0.80 ns of slew.
 * The level-one buffer behind it takes 0.869 ns, most of it for that input slew.
 
+On ``route-22`` the spine nets are held on met3 and met4 and the branches are balanced again on the global route (``runs/clock_tree.rst``, Tenth pass), and six lines are over the budget:
+
+* The latest branch, ``u_decode_gate/gate_4_1``'s in column 2, carries one balancing stage, 0.511 ns with its input wire. The rebalance read that branch 0.45 ns before the target at global route, because it loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.125 to 0.190 fF/um, and the taps behind the second spine stage then arrived 0.29 to 0.34 ns later at sign-off than the rebalance read (``runs/clock_tree.rst``, Eleventh pass).
+* ``clock_tap_2`` drives 18 loads on 0.33 pF against 8 on 0.145 pF: column 2 holds 12 branch drivers and clock gates, and the rebalance's first stages hang on the tap's net beside them.
+* The first spine stage takes 0.494 ns on 0.31 pF against 0.43 ns on 0.23 pF. Held on met3 and met4, ``clock_spine_1_net`` extracts at 0.251 pF for its 1,365 um, and with little resistance in its wire the inverter sees the whole load, where ``route-18``'s met1 and met2 runs hid part of it (0.302 ns for its cell on 0.33 pF).
+* The second spine stage takes 0.539 ns on 0.38 pF against 0.48 ns on 0.32 pF, with 0.34 ns of input slew. It is 0.35 ns faster than on ``route-18``, whose ``clock_spine_1_net`` ran 715 um on met1 and met2.
+* The two levels below the gate take 0.446 and 0.465 ns, on 0.17 and 0.11 pF with seven loads each, against 0.35 and 0.39 ns on 0.08 and 0.10 pF: the builder spreads the branch's 166 registers over seven leaves a level.
+
+No line is over by much besides the balancing stage, so ``route-22``'s latest arrival is 0.78 ns over 3.5 ns with the gate, the leaf and the wires within their lines. The earliest sink, ``u_c1/write_data_pin[7]``, hangs alone on a leaf of ``clock_branch_6_1`` in column 3, a branch with no stage whose registers spread 0.306 ns.
+
 The state SRAMs' and channel SRAMs' ``clk0`` pins take their clock from the same levels, delayed to their registers' arrival (``flow/clock_balance.tcl``), and each leaf that drives one is the line below, loaded by one pin. On ``route-18`` the latest SRAM clock pin is the state SRAM in ``g_half[1].g_field[2]`` at 4.594 ns, behind the memory gate ``gate_7_0``, its buffer (0.18 pF), one level (0.15 pF) and a leaf of 0.010 pF, with 0.065 ns of slew at the pin. The SRAM views are typical only and are derated at ss like the cells.
 
-Every clock-tree pin must stay under 0.5 ns of slew at every corner. The fits give each line's output slew at its budget load, and the measured output slews of ``route-18``'s latest path at ss are:
+Every clock-tree pin must stay under 0.5 ns of slew at every corner. The fits give each line's output slew at its budget load, and the measured output slews of ``route-18``'s and ``route-22``'s latest paths at ss are:
 
 .. list-table:: Output slew at ss
    :header-rows: 1
@@ -670,27 +696,35 @@ Every clock-tree pin must stay under 0.5 ns of slew at every corner. The fits gi
    * - Stage
      - Budget load's slew (ns)
      - ``route-18`` (ns)
+     - ``route-22`` (ns)
    * - Root
      - 0.32
      - 0.330
+     - 0.338
    * - Spine stages
      - 0.26 and 0.33
      - 0.289 and 0.435
+     - 0.321 and 0.413
    * - Tap
      - 0.18
      - 0.270
+     - 0.343
    * - Balancing stage
      - 0.11 to 0.14
      - 0.110 and 0.104
+     - 0.184
    * - Gate, or branch driver
      - 0.12
      - 0.801
+     - 0.091
    * - Level 1 and level 2
      - 0.14 and 0.17
      - 0.184
+     - 0.278 and 0.186
    * - Leaf
      - 0.09
      - 0.074
+     - 0.076
 
 The slews at the budget loads come from the fits' output slew columns. Over all of ``route-18``'s 1,646 ``core_clk`` leaves the largest load is 0.0403 pF, on a leaf of 12 scan flops (``clock_local_clock_branch_6_0_leaf_35``), and the 99th percentile is 0.028 pF.
 

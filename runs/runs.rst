@@ -1159,5 +1159,23 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 0
      - -
      - ``clock_tree.rst``, Tenth pass
+   * - record-5
+     - ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained -j 8`` on ``route-21``'s build, in a checkout of main at 756c7da; wrote its 13 figures to ``runs/signoff.csv`` (commit 08ffecb)
+     - +0.761
+     - 0.00
+     - +0.048
+     - -
+     - -
+     - -
+     - ``signoff.rst``, Tenth pass
+   * - route-22
+     - release run of release 1.4: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 08ffecb, ``build/`` empty, from 16:30; flow 2 h 16 min; the rebalance's and the detailed router's counts equal ``route-21``'s, and the final netlist and DEF are byte for byte ``route-21``'s. Sign-off (``signoff-17``): **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**; setup +0.761 ns, hold +0.048 ns. Layout checks: ``core_clk`` 4.281 ns and 0.776 ns at ss (fail), no clock-tree pin over 0.5 ns at any corner, ``hclk`` passes; trunk report 1,313 wires (fail); scan shift 8 of 8 chains (6,101 flops) and four-state pass
+     - +0.761
+     - 0.00
+     - +0.048
+     - none
+     - 0
+     - 2,356,265
+     - ``signoff.rst``, Tenth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
