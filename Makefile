@@ -14,7 +14,7 @@ OPENROAD_PYTHON = taskset -c $(FLOW_CPUS) openroad -python -exit -no_splash
 
 .PHONY: all kit code-table vectors test-model bench lanes32 fourstate synth floorplan place global-place \
 	check-placed check-floorplan placed-report congestion-report early cts grt-rebalance route final clock-report trunk-report \
-	scan-shift layout-checks function ci signoff clean eco eco-route
+	scan-shift port-report layout-checks function ci signoff clean eco eco-route
 
 all: place
 
@@ -176,11 +176,20 @@ trunk-report:
 scan-shift:
 	taskset -c $(FLOW_CPUS) $(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v
 
+# Output ports' last stages and the slew margin of each interface's worst outputs at ss
+port-report:
+	mkdir -p build/reports
+	env KIT_DIR=$(CURDIR)/build/kit PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd PROJECT_ROOT=$(CURDIR) \
+	  PORT_ODB=$(FLOW_RESULTS)/6_final.odb PORT_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  taskset -c $(FLOW_CPUS) openroad -no_splash -exit scripts/port_report.tcl \
+	  > build/reports/port.log 2>&1; status=$$?; grep -v '^\[' build/reports/port.log; exit $$status
+
 layout-checks:
 	status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory port-report || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
 

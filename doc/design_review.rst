@@ -210,8 +210,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P5
      - The skew line counts one balancing stage at 0.27 ns, but the measured stage on the latest branch took 0.64 to 0.66 ns, which with 0.19 ns of spread gives 0.85 ns.
      - medium
-     - Confirmed, and open with P4. A stage costs 0.27 ns only when it drives a short net: on ``route-22`` the latest branch's stage drives the gate over 0.062 pF and takes 0.511 ns with its input wire. The registers of one branch spread up to 0.306 ns (``clock_branch_6_1``), not 0.19 ns. ``route-22``'s skew is 0.776 ns.
-     - ``route-18``, ``route-22`` (specification, Clock tree budget); ``xb`` (``runs/clock_tree.rst``, Tenth pass).
+     - Confirmed, and open with P4. A stage costs 0.27 ns only when it drives a short net: on ``route-22`` the latest branch's stage drives the gate over 0.062 pF and takes 0.511 ns with its input wire, and the rebalance, which puts a new stage halfway between a far tap and its end, moved one gate by 0.96 ns with one stage on ``p2``. The registers of one branch spread up to 0.306 ns (``clock_branch_6_1``), not 0.19 ns. ``route-22``'s skew is 0.776 ns.
+     - ``route-18``, ``route-22`` (specification, Clock tree budget); ``xb`` (``runs/clock_tree.rst``, Tenth pass); ``p2`` (Eleventh pass).
    * - P6
      - Only the port and root are shared between west and east registers, so about 0.4 ns of derate difference plus skew falls on every path across branches, which costs hold buffers and setup, and the west branches need about 1 ns of padding.
      - medium
@@ -295,8 +295,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Y2
      - The earliest ``core_clk`` sinks were about 0.75 ns ahead of the latest, and the record did not say on which branch and leaf they hang or why the rebalance left them there. Failing case: ``route-21``'s skew, 0.776 ns against 0.6 ns.
      - high
-     - Confirmed, with three causes read on ``route-21``: the rebalance loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.158 fF/um, so columns 2 and 3 arrived 0.29 to 0.34 ns later at sign-off than it read and column 0's branches were aimed early; it aimed each branch at its latest register only, so ``clock_branch_6_1`` stayed 0.216 ns early with registers 0.3 ns ahead of its latest; and it counted an SRAM pin's own stages in a branch. 422 sinks on 141 leaves of seven branches were more than 0.6 ns ahead. The attempt at these causes runs on main after release 1.4 (Eleventh pass).
-     - ``route-21`` (``runs/clock_tree.rst``, Eleventh pass).
+     - Confirmed, with three causes read on ``route-21``: the rebalance loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.158 fF/um, so columns 2 and 3 arrived 0.29 to 0.34 ns later at sign-off than it read and column 0's branches were aimed early; it aimed each branch at its latest register only, so ``clock_branch_6_1`` stayed 0.216 ns early with registers 0.3 ns ahead of its latest; and it counted an SRAM pin's own stages in a branch. 422 sinks on 141 leaves of seven branches were more than 0.6 ns ahead. The attempt, on main after release 1.4 and off by default, loads the held nets at 0.158 fF/um, places each branch by its earliest register as well as its latest, and delays core_clk's early leaves. Its routed probe ``p3`` reads 0.522 ns of skew at ss with the insertion delay unchanged (4.280 ns) and no tree pin over 0.5 ns at ss or ff, but one signal net's slew went to 1.13 ns after the detailed-route stage's timing repair took its middle buffers out, and the trunk report counts 242 more wires, so it is not released and skew stays open.
+     - ``route-21``, ``p1``, ``p2``, ``p3`` (``runs/clock_tree.rst``, Eleventh pass).
    * - Y3
      - The specification's budget table stopped at ``route-18``, and the pending list's insertion row gave ``route-20``'s cause (``clock_spine_1_net`` on met1 and met2), which ``route-21`` no longer has. No line was named as the one over. Failing case: insertion 4.281 ns against 3.5 ns.
      - medium
@@ -305,8 +305,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Y4
      - An AHB output's slew changed from run to run: ``hrdata[19]`` was 1.181 ns against 1.0 ns on ``xb`` and passed on ``route-20`` and ``route-21``. Nothing in the flow kept a port's last buffer near its pin.
      - high
-     - Confirmed. On ``route-21`` the timing-driven placement's repair had replaced 23 of the 32 ``hrdata`` port buffers by chains whose last buffer stood 0.9 to 1.45 mm from the pin, and the router put 12 of those nets mostly on met1 (``hrdata[15]``: 0.838 ns). The fix at that cause is on main after release 1.4 (Twelfth pass); release 1.4's outputs are those of ``route-21``, whose worst is ``hrdata[15]`` at 0.838 ns against 1.0 ns.
-     - ``route-21`` (``runs/routing.rst``, Twelfth pass).
+     - Confirmed. On ``route-21`` the timing-driven placement's repair had replaced 23 of the 32 ``hrdata`` port buffers by chains whose last buffer stood 0.9 to 1.45 mm from the pin, and the router put 12 of those nets mostly on met1 (``hrdata[15]``: 0.838 ns). Fixed on main after release 1.4, not in it: ``flow/port_stages.tcl`` puts every output port's last stage within 50 um of its pin and repeats the net behind it every 400 um or less, before the resize stage's repair, and ``scripts/port_report.tcl`` (``make port-report``, in the layout checks) reports each interface's worst outputs with their margin and fails on a last stage beyond reach; it failed on 34 ports of ``route-21``. At global route (``p1``) the report passes and the worst output reads 0.116 ns against 0.848 ns; routed (``p3``) it passes with the worst output at 0.145 ns against 0.838 ns. Release 1.4's outputs are those of ``route-21``.
+     - ``route-21``, ``p1``, ``p3`` (``runs/routing.rst``, Twelfth pass).
    * - Y5
      - The run excerpts in ``runs/`` were stale: the clock and trunk reports from ``signoff-9`` (release 1.0), the verdict from the rerun ``signoff-14``, the worst setup path from ``signoff-13``.
      - medium

@@ -31,6 +31,9 @@ proc rebalance_branch_latency {net} {
         }
         continue
       }
+      # An SRAM clock pin is an end of its own, with its own stages (windowed rule only; release
+      # 1.4's rule counted it in the branch above it)
+      if {[rebalance_window] ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival] && $arrival > $latest} {
         set latest $arrival
@@ -38,6 +41,33 @@ proc rebalance_branch_latency {net} {
     }
   }
   return $latest
+}
+
+# Earliest arrival at the registers below a net, through buffers and inverters
+proc rebalance_branch_earliest {net} {
+  set earliest ""
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {__(clk)?(buf|inv)_} [get_property $cell ref_name]]} {
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $next] > 0} {
+          lappend pending $next
+        }
+        continue
+      }
+      if {[regexp {__diode} [get_property $cell ref_name]]} continue
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && ($earliest eq "" || $arrival < $earliest)} {
+        set earliest $arrival
+      }
+    }
+  }
+  return $earliest
 }
 
 proc rebalance_is_stage {inst} {
@@ -124,6 +154,25 @@ proc rebalance_end_latency {end} {
   error "clock rebalance: [rebalance_end_name $end] drives nothing"
 }
 
+# Earliest register below a branch end, or the SRAM pin itself
+proc rebalance_end_earliest {end} {
+  lassign $end clock chain iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [rebalance_arrival $iterm]
+  }
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      set earliest [rebalance_branch_earliest [get_nets [[$out getNet] getName]]]
+      if {$earliest eq ""} {
+        error "clock rebalance: no register arrival below [rebalance_end_name $end]"
+      }
+      return $earliest
+    }
+  }
+  error "clock rebalance: [rebalance_end_name $end] drives nothing"
+}
+
 # What each stage of a chain adds: from its input to the next stage's input or the end pin
 proc rebalance_stage_delays {end} {
   lassign $end clock chain iterm
@@ -193,11 +242,41 @@ proc rebalance_prefix {end} {
   error "clock rebalance: [rebalance_end_name $end] drives nothing"
 }
 
+# The window of the windowed rule in ns, or "" for the rule of release 1.4, which aims each end at
+# its latest register alone; the probe p3 ran with 0.40
+proc rebalance_window {} {
+  if {[info exists ::env(CLOCK_REBALANCE_WINDOW)] && $::env(CLOCK_REBALANCE_WINDOW) ne "" && \
+        $::env(CLOCK_REBALANCE_WINDOW) ne "0"} {
+    return $::env(CLOCK_REBALANCE_WINDOW)
+  }
+  return ""
+}
+
+# Whether one choice's key comes before another's, element by element
+proc rebalance_before {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
+}
+
 # One round: read every end, set each clock's target, move stages. Returns the number of changes.
 # With apply 0 it only reports.
+# By default (release 1.4) each end is aimed at its latest register alone. With
+# CLOCK_REBALANCE_WINDOW set, each end is placed by its earliest register as well as its latest:
+# its stages are chosen so that its latest register lies at most the tolerance after the clock's
+# target and its earliest at most the window before it. Aimed at the latest register alone, a branch stayed
+# up to 0.255 ns early with registers another 0.3 ns ahead of its latest, and on route-21 the
+# input and channel registers of clock_branch_6_1 and clock_branch_4_1 set the skew (3.505 ns
+# against the latest 4.281 ns at ss). Where no number of stages fits the window, the one that
+# misses it least is taken, late before early, so that no end is made later than the tolerance
+# to bring its earliest register in; then the one with fewest changes, then the one nearest the
+# target. An SRAM clock pin below a branch is an end of its own and is not counted in the branch.
 proc rebalance_round {round apply} {
   set stage_ns 0.27
   set tolerance 0.12
+  set window [rebalance_window]
   # Time the design first: reading an arrival before the timing graph is built stops the session
   report_worst_slack -max
   set ends [rebalance_ends]
@@ -206,9 +285,10 @@ proc rebalance_round {round apply} {
   foreach end $ends {
     lassign $end clock chain iterm
     set latency [rebalance_end_latency $end]
+    set earliest [expr {$window eq "" ? $latency : [rebalance_end_earliest $end]}]
     set delays [rebalance_stage_delays $end]
     set bare [expr {$latency - [tcl::mathop::+ 0.0 {*}$delays]}]
-    lappend rows [list $end $latency $delays $bare]
+    lappend rows [list $end $latency $earliest $delays $bare]
     if {$clock ne "sram" && (![dict exists $target $clock] || $bare > [dict get $target $clock])} {
       dict set target $clock $bare
     }
@@ -219,31 +299,60 @@ proc rebalance_round {round apply} {
     }
   }
   dict set target sram [dict get $target core_clk]
-  puts [format "Clock rebalance round %s: %d ends, target core_clk %.3f ns, hclk %.3f ns" \
-          $round [llength $ends] [dict get $target core_clk] [dict get $target hclk]]
+  puts [format "Clock rebalance round %s: %d ends, target core_clk %.3f ns, hclk %.3f ns, window %s" \
+          $round [llength $ends] [dict get $target core_clk] [dict get $target hclk] \
+          [expr {$window eq "" ? "none" : "$window ns"}]]
   set changes 0
   foreach row $rows {
-    lassign $row end latency delays bare
+    lassign $row end latency earliest delays bare
     lassign $end clock chain iterm
-    set excess [expr {$latency - [dict get $target $clock]}]
-    set remove 0
-    set add 0
-    if {$excess > $tolerance} {
-      # Take off as many stages from the driver end as bring the branch nearest the target
-      set saved 0.0
-      set best [expr {abs($excess)}]
-      for {set i [expr {[llength $delays] - 1}]} {$i >= 0} {incr i -1} {
-        set saved [expr {$saved + [lindex $delays $i]}]
-        if {abs($excess - $saved) < $best} {
-          set best [expr {abs($excess - $saved)}]
-          set remove [expr {[llength $delays] - $i}]
-        }
-      }
-    } elseif {$excess < -$tolerance - 0.5 * $stage_ns} {
-      set add [expr {int(-$excess / $stage_ns + 0.5)}]
+    set goal [dict get $target $clock]
+    # Every choice: stages taken off the driver end, or stages put on, with the shift it gives
+    set choices [list [list 0 0 0.0]]
+    set saved 0.0
+    for {set i [expr {[llength $delays] - 1}]} {$i >= 0} {incr i -1} {
+      set saved [expr {$saved + [lindex $delays $i]}]
+      lappend choices [list [expr {[llength $delays] - $i}] 0 [expr {-$saved}]]
     }
-    puts [format "Clock rebalance round %s: %s %s at %.3f ns, %d stages, bare %.3f ns: %s" \
-            $round $clock [rebalance_end_name $end] $latency [llength $chain] $bare \
+    for {set a 1} {$a <= 6} {incr a} {
+      lappend choices [list 0 $a [expr {$a * $stage_ns}]]
+    }
+    set best ""
+    if {$window eq ""} {
+      # Release 1.4's rule: take off as many stages from the driver end as bring the latest register
+      # nearest the target, or put on whole stages when it is over half a stage early
+      set excess [expr {$latency - $goal}]
+      set remove 0
+      set add 0
+      if {$excess > $tolerance} {
+        set saved 0.0
+        set nearest [expr {abs($excess)}]
+        for {set i [expr {[llength $delays] - 1}]} {$i >= 0} {incr i -1} {
+          set saved [expr {$saved + [lindex $delays $i]}]
+          if {abs($excess - $saved) < $nearest} {
+            set nearest [expr {abs($excess - $saved)}]
+            set remove [expr {[llength $delays] - $i}]
+          }
+        }
+      } elseif {$excess < -$tolerance - 0.5 * $stage_ns} {
+        set add [expr {int(-$excess / $stage_ns + 0.5)}]
+      }
+      set best [list {} $remove $add]
+      set choices {}
+    }
+    foreach choice $choices {
+      lassign $choice remove add shift
+      set late [expr {$latency + $shift - $goal}]
+      set early [expr {$goal - $window - ($earliest + $shift)}]
+      set key [list [expr {round(1000.0 * max(0.0, $late - $tolerance))}] \
+                 [expr {round(1000.0 * max(0.0, $early))}] [expr {$remove + $add}] [expr {abs($late)}]]
+      if {$best eq "" || [rebalance_before $key [lindex $best 0]]} {
+        set best [list $key $remove $add]
+      }
+    }
+    lassign $best key remove add
+    puts [format "Clock rebalance round %s: %s %s at %.3f ns, earliest %.3f ns, %d stages, bare %.3f ns: %s" \
+            $round $clock [rebalance_end_name $end] $latency $earliest [llength $chain] $bare \
             [expr {$remove > 0 ? "$remove off" : ($add > 0 ? "$add on" : "kept")}]]
     if {!$apply} continue
     for {set i 0} {$i < $remove} {incr i} {
@@ -259,10 +368,128 @@ proc rebalance_round {round apply} {
   return $changes
 }
 
+# Leaves of a clock: each buffer whose loads are all register or SRAM clock pins, with the
+# arrivals at those pins
+proc rebalance_leaves {port} {
+  set leaves {}
+  set pending [get_nets $port]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set name [get_property $pin lib_pin_name]
+      if {!(([regexp {__(clk)?(buf|inv)_} $master] && $name eq "A") || ([regexp {clkp_} $master] && $name eq "CLK"))} {
+        continue
+      }
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[llength $next] == 0} continue
+      set arrivals {}
+      set sinks {}
+      set all_sinks 1
+      foreach load [get_pins -quiet -of_objects $next -filter "direction == input"] {
+        set load_master [get_property [get_cells -of_objects $load] ref_name]
+        if {[regexp {__diode} $load_master]} continue
+        if {[regexp {__(clk)?(buf|inv)_|clkp_} $load_master]} {
+          set all_sinks 0
+          continue
+        }
+        set arrival [get_property $load arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          error "clock rebalance: no arrival at [get_full_name $load]"
+        }
+        lappend arrivals $arrival
+        lappend sinks [list $load $arrival]
+      }
+      if {$all_sinks && [llength $arrivals] > 0 && [regexp {__clkbuf_} $master]} {
+        lappend leaves [list [sta::sta_to_db_inst [lindex $cell 0]] \
+                          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      } else {
+        # A register beside buffers on a net (a leaf that also feeds an SRAM pin's stages) is a
+        # leaf of its own, entered by its pin
+        foreach sink $sinks {
+          lassign $sink load arrival
+          set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+          if {[[$load_inst getMaster] isBlock]} continue
+          lappend leaves [list [$load_inst findITerm [get_property $load lib_pin_name]] $arrival $arrival]
+        }
+        lappend pending $next
+      }
+    }
+  }
+  return $leaves
+}
+
+# Delay the early leaves of core_clk
+# The branch rounds move whole branches, but below a branch driver the level-one buffers carry
+# unequal loads, and the leaves on the lighter ones arrive first: on route-21 clock_branch_6_1's
+# registers spread 0.306 ns and clock_branch_4_1's 0.3 ns at sign-off, with one to three registers
+# on the earliest leaves. Each leaf whose earliest register is more than CLOCK_LEAF_WINDOW before
+# the clock's latest register gets as many clkbuf_8 stages ahead of its input as bring it nearest
+# that window, rounded up, without taking its own latest register past the clock's latest.
+proc rebalance_leaf_round {apply} {
+  set stage_ns 0.27
+  set window $::env(CLOCK_LEAF_WINDOW)
+  report_worst_slack -max
+  set leaves [rebalance_leaves core_clk]
+  set latest 0.0
+  set earliest ""
+  foreach leaf $leaves {
+    lassign $leaf inst early late
+    set latest [expr {max($latest, $late)}]
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+    }
+  }
+  puts [format "Clock leaf round: %d leaves of core_clk, registers from %.3f to %.3f ns, window %.2f ns" \
+          [llength $leaves] $earliest $latest $window]
+  set changes 0
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst early late
+    set deficit [expr {$latest - $window - $early}]
+    # An entry is a leaf buffer, or the clock pin of a register that hangs beside buffers
+    set is_pin [expr {[string match "*dbITerm*" $inst]}]
+    if {$deficit <= 0.0} continue
+    # A stage is put on for any deficit over 0.03 ns, since a leaf left short by up to half a
+    # stage (0.135 ns) kept 92 of p1's 127 early leaves where they were
+    set add [expr {min(int(ceil(($deficit - 0.03) / $stage_ns)), int(($latest - $late) / $stage_ns))}]
+    if {$add < 0} {
+      set add 0
+    }
+    set label [expr {$is_pin ? "[[$inst getInst] getName]/[[$inst getMTerm] getName]" : [$inst getName]}]
+    puts [format "Clock leaf round: %s from %.3f to %.3f ns: %s" $label $early $late \
+            [expr {$add > 0 ? "$add on" : "kept"}]]
+    if {!$apply || $add == 0} continue
+    if {$is_pin} {
+      set input $inst
+      set prefix "[regsub -all {[^A-Za-z0-9_]} [[$inst getInst] getName] _]_clock_delay"
+    } else {
+      set input [$inst findITerm A]
+      set prefix "[[[$inst findITerm X] getNet] getName]_delay"
+    }
+    for {set i 0} {$i < $add} {incr i} {
+      rebalance_add_stage $input $prefix [expr {1.0 / ($add + 1 - $i)}]
+      incr changes
+    }
+    incr moved
+  }
+  puts "Clock leaf round: $changes stages ahead of $moved leaves"
+  return $changes
+}
+
 # Rebalance in rounds, routing the changed nets again after each one
 # The global router follows the edits only in incremental mode, so each round's edits come after
-# it starts; a net destroyed before that stopped the router on its next start.
+# it starts; a net destroyed before that stopped the router on its next start. The rounds go on
+# until one changes nothing, at most CLOCK_REBALANCE_ROUNDS (three, as in release 1.4; p3 ran six):
+# on p1 the target moved from 4.302 to 4.412 and 4.351 ns over three rounds, as the stages loaded
+# their taps, and the final read still wanted three changes. With CLOCK_LEAF_WINDOW set (p3: 0.45)
+# the early leaves of core_clk are then delayed once, and the changed nets routed again.
 proc rebalance_clocks {rounds} {
+  if {[info exists ::env(CLOCK_REBALANCE_ROUNDS)] && $::env(CLOCK_REBALANCE_ROUNDS) ne ""} {
+    set rounds $::env(CLOCK_REBALANCE_ROUNDS)
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     set changes [rebalance_round $round 1]
@@ -274,4 +501,14 @@ proc rebalance_clocks {rounds} {
     if {$changes == 0} break
   }
   rebalance_round final 0
+  if {[info exists ::env(CLOCK_LEAF_WINDOW)] && $::env(CLOCK_LEAF_WINDOW) ne "" && $::env(CLOCK_LEAF_WINDOW) ne "0"} {
+    global_route -start_incremental
+    set changes [rebalance_leaf_round 1]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file \
+      $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
+    estimate_parasitics -global_routing
+    rebalance_leaf_round 0
+    rebalance_round leaves 0
+  }
 }

@@ -157,6 +157,20 @@ export CLOCK_HELD_DRIVERS ?= clock_root clock_spine_1 clock_spine_2 bus_clock_ro
 # spines, the routed probe xb read core_clk at 4.254 ns and 0.752 ns with no tree pin over 0.5 ns
 # at ss, against 4.998 ns, 1.008 ns and 17 pins on route-20 (runs/clock_tree.rst, Tenth pass).
 export CLOCK_REBALANCE ?= 1
+# The skew attempt of the Eleventh pass (runs/clock_tree.rst), off by default: the held nets loaded
+# at their routed 0.158 fF/um, each branch placed by its earliest register too, six rounds, and
+# core_clk's early leaves delayed. The probe p3 reached its tree with the values below in three
+# rebalance sessions, not in one, and met 0.6 ns of skew at ss (0.522 ns with the probe
+# extraction), but gave back one signal net's slew and 242 trunk wires, so it is not the default.
+export CLOCK_HELD_WIRE_CAP ?=
+export CLOCK_REBALANCE_WINDOW ?=
+export CLOCK_LEAF_WINDOW ?=
+# p3: CLOCK_HELD_WIRE_CAP=1.58e-4 CLOCK_REBALANCE_WINDOW=0.40 CLOCK_REBALANCE_ROUNDS=6 CLOCK_LEAF_WINDOW=0.45
+# Put every output port's last stage within 50 um of its pin and repeat the net behind it every
+# 400 um or less, before the resize stage's repair (flow/port_stages.tcl). On route-21 the last
+# buffer of 23 hrdata ports stood 0.9 to 1.45 mm from its pin and the slew at the port followed
+# the layer the router gave the net (hrdata[15] 0.838 ns; hrdata[19] 1.181 ns on xb).
+export PORT_STAGES ?= 1
 export SKIP_REPORT_METRICS = 1
 # Let global route finish with the last few overflows, which lie only in gcells cut by a macro's
 # edge, where the router counts no vertical track (8 gcells, one track each, at met2 0.1).

@@ -11,3 +11,6 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # 0.15 ns limit. Hold repair after the clock tree may still use the delay cells.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 \
   */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
+
+# Put every output port's last stage beside its pin, and repeat long output nets (flow/port_stages.tcl)
+source [file join [file dirname [file normalize [info script]]] port_stages.tcl]

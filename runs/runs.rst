@@ -1177,5 +1177,32 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 0
      - 2,356,265
      - ``signoff.rst``, Tenth pass
+   * - p1
+     - ``route-21``'s global placement with the output port stages (127 stages on 33 ports) through main's resize, placement, tree and global route, then the windowed rebalance (held nets at 0.158 fF/um, window 0.40 ns, three rounds), three threads: port report passes at global route (worst output 0.116 ns against 0.848 ns on ``route-21``); ``core_clk`` 4.470 ns and 0.688 ns at ss read with the held nets at 0.158 fF/um (``route-21`` 4.420 and 0.756 ns); its detailed routing was stopped to aim the attempt again
+     - -
+     - -
+     - -
+     - none
+     - -
+     - -
+     - ``clock_tree.rst``, Eleventh pass; ``routing.rst``, Twelfth pass
+   * - p2
+     - ``p1``'s global route rebalanced again, six rounds (two stages put on and taken off in each of rounds two to six) and the leaf round (62 stages ahead of 62 leaves), three threads: ``core_clk`` 4.427 ns and 0.684 ns at ss read the same way, one register beside an SRAM pin's stages left 0.68 ns early
+     - -
+     - -
+     - -
+     - none
+     - -
+     - -
+     - ``clock_tree.rst``, Eleventh pass
+   * - p3
+     - ``p2``'s global route with the leaf round again, registers beside buffers included (14 stages, 76 in all): 4.427 ns and 0.479 ns at global route; detailed routing on eight threads, 52,554 to 0 violations, six antenna rounds (the last found 1); with the probe extraction: ``core_clk`` 4.280 ns and 0.522 ns at ss and 1.577 ns and 0.215 ns at ff, no tree pin over 0.5 ns at ss or ff, ``hclk`` 3.256 ns and 0.272 ns, setup +0.78 ns, hold +0.04 ns, two slew pins on one signal net (1.13 ns), 1,555 trunk wires, port report passes (worst output 0.145 ns)
+     - +0.78
+     - -
+     - +0.04
+     - none
+     - 0
+     - -
+     - ``clock_tree.rst``, Eleventh pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
