@@ -295,7 +295,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Y2
      - The earliest ``core_clk`` sinks were about 0.75 ns ahead of the latest, and the record did not say on which branch and leaf they hang or why the rebalance left them there. Failing case: ``route-21``'s skew, 0.776 ns against 0.6 ns.
      - high
-     - Confirmed, with three causes read on ``route-21``: the rebalance loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.158 fF/um, so columns 2 and 3 arrived 0.29 to 0.34 ns later at sign-off than it read and column 0's branches were aimed early; it aimed each branch at its latest register only, so ``clock_branch_6_1`` stayed 0.216 ns early with registers 0.3 ns ahead of its latest; and it counted an SRAM pin's own stages in a branch. 422 sinks on 141 leaves of seven branches were more than 0.6 ns ahead. The attempt, on main after release 1.4 and off by default, loads the held nets at 0.158 fF/um, places each branch by its earliest register as well as its latest, and delays core_clk's early leaves. Its routed probe ``p3`` reads 0.522 ns of skew at ss with the insertion delay unchanged (4.280 ns) and no tree pin over 0.5 ns at ss or ff, but one signal net's slew went to 1.13 ns after the detailed-route stage's timing repair took its middle buffers out, and the trunk report counts 242 more wires, so it is not released and skew stays open.
+     - Confirmed, with three causes read on ``route-21``: the rebalance loaded the held spine nets at 0.111 fF/um where sign-off extracts 0.158 fF/um, so columns 2 and 3 arrived 0.29 to 0.34 ns later at sign-off than it read and column 0's branches were aimed early; it aimed each branch at its latest register only, so ``clock_branch_6_1`` stayed 0.216 ns early with registers 0.3 ns ahead of its latest; and it counted an SRAM pin's own stages in a branch. 422 sinks on 141 leaves of seven branches were more than 0.6 ns ahead. The attempt, on main after release 1.4 and off by default, loads the held nets at 0.158 fF/um, places each branch by its earliest register as well as its latest, and delays core_clk's early leaves. Its routed probe ``p3`` reads 0.522 ns of skew at ss on sign-off's parasitics (``so-p3``) with the insertion delay unchanged (4.280 ns), no tree pin over 0.5 ns at any corner, and better setup, hold and port-register skew, but one signal net's slew went to 1.131 ns after the detailed-route stage's timing repair took its middle buffers out, which fails sign-off's electrical check, and the trunk report counts 242 more wires, so it is not released and skew stays open.
      - ``route-21``, ``p1``, ``p2``, ``p3`` (``runs/clock_tree.rst``, Eleventh pass).
    * - Y3
      - The specification's budget table stopped at ``route-18``, and the pending list's insertion row gave ``route-20``'s cause (``clock_spine_1_net`` on met1 and met2), which ``route-21`` no longer has. No line was named as the one over. Failing case: insertion 4.281 ns against 3.5 ns.

@@ -1196,10 +1196,10 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - ``clock_tree.rst``, Eleventh pass
    * - p3
-     - ``p2``'s global route with the leaf round again, registers beside buffers included (14 stages, 76 in all): 4.427 ns and 0.479 ns at global route; detailed routing on eight threads, 52,554 to 0 violations, six antenna rounds (the last found 1); with the probe extraction: ``core_clk`` 4.280 ns and 0.522 ns at ss and 1.577 ns and 0.215 ns at ff, no tree pin over 0.5 ns at ss or ff, ``hclk`` 3.256 ns and 0.272 ns, setup +0.78 ns, hold +0.04 ns, two slew pins on one signal net (1.13 ns), 1,555 trunk wires, port report passes (worst output 0.145 ns)
-     - +0.78
+     - ``p2``'s global route with the leaf round again, registers beside buffers included (14 stages, 76 in all): 4.427 ns and 0.479 ns at global route; detailed routing on eight threads, 52,554 to 0 violations, six antenna rounds (the last found 1); with the probe extraction: ``core_clk`` 4.280 ns and 0.522 ns at ss and 1.577 ns and 0.215 ns at ff, no tree pin over 0.5 ns at ss or ff, ``hclk`` 3.256 ns and 0.272 ns, setup +0.78 ns, hold +0.04 ns, two slew pins on one signal net (1.13 ns), 1,555 trunk wires, port report passes (worst output 0.145 ns). ``so-p3``, ``signoff run`` on its build: **SIGNOFF FAIL: 27 passed; failed: electrical (one net, 1.131 ns), record (1,558 excepted endpoints against 1,554)**; setup +0.811 ns, hold +0.077 ns, antenna, DRC and LVS clean; clock report on its parasitics 4.280 and 0.522 ns at ss, 0.306 ns at tt, 0.215 ns at ff, no tree pin over 0.5 ns at any corner
+     - +0.811
      - -
-     - +0.04
+     - +0.077
      - none
      - 0
      - -
