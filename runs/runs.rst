@@ -1204,5 +1204,14 @@ Every flow run that decided something, with its slow-corner figures in function 
      - 0
      - -
      - ``clock_tree.rst``, Eleventh pass
+   * - ci-10
+     - CI of main at 38252fd (port stages on, skew attempt off) in a clean clone, empty HOME, eight CPUs: 8 passed, 0 failed in 954 s; synthesis to global placement 727 s with the function sign-off (231 s) beside it, the early check (208 s) beside the placed-design (63 s) and floorplan (18 s) checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff.rst``, Tenth pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.

@@ -488,4 +488,4 @@ Tenth pass: release 1.4
 
 Main's flow had one clean candidate run, ``route-21`` (``runs/clock_tree.rst``, Tenth pass), whose sign-off failed only the record check, since ``runs/signoff.csv`` held release 1.3's figures. ``record-5`` ran ``signoff run --record`` on ``route-21``'s own build, in a checkout of main at 756c7da (every flow input equal to the files that ``route-21`` read), and wrote its 13 figures; commit 08ffecb holds them and changes no other file. The figures that moved against release 1.3's: setup 0.761 against 0.433 ns, hold 0.048 against 0.073 ns, 1,554 against 1,586 excepted endpoints, 30,155 against 29,755 timed endpoints, 31,585 against 31,390 synthesized cells, 120.45 against 119.71 mW and 4.387 against 4.386 m of wire.
 
-``route-22`` is the release run: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 08ffecb with ``build/`` empty, from 16:30. The flow took 2 hours 16 minutes. The rebalance session printed the same rounds as ``route-21``'s, the detailed router the same counts from its first iteration, and the final netlist and DEF are byte for byte ``route-21``'s. Its sign-off run ``signoff-17`` (50 minutes, with ``handoff-6`` and the routed probe ``p3`` beside it) ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, the record check included. The layout checks repeat ``route-21``'s: the clock report fails at ss on ``core_clk``'s insertion delay and skew with no tree pin over 0.5 ns at any corner, the trunk report fails with 1,313 wires, and scan shift and the four-state run pass. ``handoff-6`` on its database passes every check and catches all 6 spoiled views (``doc/release.rst``, Release 1.4). Its worst setup path is now an input path of the register bus, from ``haddr[11]`` to the read data register ``hrdata[28]`` 3 mm east of the pin, at +0.761 ns (``runs/worst_setup.txt``); the read port's paths, release 1.3's worst, have more.
+``route-22`` is the release run: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 08ffecb with ``build/`` empty, from 16:30. The flow took 2 hours 16 minutes. The rebalance session printed the same rounds as ``route-21``'s, the detailed router the same counts from its first iteration, and the final netlist and DEF are byte for byte ``route-21``'s. Its sign-off run ``signoff-17`` (50 minutes, with ``handoff-6`` and the routed probe ``p3`` beside it) ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, the record check included. The layout checks repeat ``route-21``'s: the clock report fails at ss on ``core_clk``'s insertion delay and skew with no tree pin over 0.5 ns at any corner, the trunk report fails with 1,313 wires, and scan shift and the four-state run pass. ``handoff-6`` on its database passes every check and catches all 6 spoiled views (``doc/release.rst``, Release 1.4). Its worst setup path is now an input path of the register bus, from ``haddr[11]`` to the read data register ``hrdata[28]`` 3 mm east of the pin, at +0.761 ns (``runs/worst_setup.txt``); the read port's paths, release 1.3's worst, have more. CI of main after the release records (``ci-10``, commit 38252fd, eight CPUs, empty HOME) passed all eight steps in 954 s.
