@@ -220,7 +220,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P7
      - The plan does not say how the shift clock reaches the trees, how the gates are forced on in shift, how chains are ordered, or where they cross branches.
      - medium
-     - Refuted for the block as built. Each chain shifts on its own functional clock with no clock multiplexer (chains 0 to 5 on ``core_clk``, 6 and 7 on ``hclk``), every gate is an ``sdlclkp`` whose test enable ``scan_mode`` holds open in shift, chains are stitched by location, sign-off times the shift mode at every corner, and ``scripts/scan_shift.py`` shifts all eight chains on the final netlist. The plan's page left these out.
+     - Refuted for the block as built. Each chain shifts on its own functional clock with no clock multiplexer (chains 0 to 5 on ``core_clk``, 6 and 7 on ``hclk``), every gate is an ``sdlclkp`` whose test enable ``scan_en`` holds open in shift, chains are stitched by location, sign-off times the shift mode at every corner, and ``scripts/scan_shift.py`` shifts all eight chains on the final netlist. The plan's page left these out.
      - ``signoff-12``'s shift mode and the scan shift check of ``route-15``.
    * - P8
      - The latest gate sees the clock about 1.5 ns before its registers, so every enable path loses that much of the cycle, more if balancing stages sit below the gate.

@@ -119,7 +119,7 @@ Clock, corner           Insertion delay     Earliest sink       Skew       Mean 
 
 The ``core_clk`` tree has 5,851 sinks and the ``hclk`` tree 266. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
 
-No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-15`` the ``core_clk`` port register farthest from the mean register arrival at ss is ``u_input/in_ready``, 0.415 ns after the mean against a limit of 0.5 ns. It is on the ungated clock below ``clock_branch_4_1``, whose net is over the slew limit (see Open misses). The earliest ``hclk`` port register at ss is ``u_front_end/phase_size[1]``, 0.194 ns ahead of the mean against a limit of 0.75 ns, and none of the 57 ``hclk`` port registers is over.
+No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-17`` the ``core_clk`` port registers lie within 0.412 ns of the mean register arrival at ss against a limit of 0.5 ns, and the ``hclk`` port registers within 0.299 ns against a limit of 0.75 ns.
 
 Resets
 ------

@@ -104,6 +104,7 @@ A sector is 288 beats: 144 columns of two beats each, bits 31:0 of the column fi
 
 * It is low while ``core_rst_n`` is asserted and until its synchronizer releases the core.
 * At the first beat of a sector it is high only when a channel-memory slot is free and the input syndrome accumulator holds no syndrome that the decoder has not taken. Both conditions are explained in the specification's section on sectors in flight.
+* ``in_ready`` does not wait for ``in_valid``.
 * Once the first beat has been accepted it stays high until the last beat of that sector.
 * After the last beat it may be low for up to eight cycles while the sector's syndrome is finished.
 
@@ -113,7 +114,7 @@ Length errors
 ~~~~~~~~~~~~~
 
 * A short sector (``in_last`` on beat 1 to 287) is dropped. It produces no output and increments ``LENGTH_ERRORS``.
-* A long sector (no ``in_last`` on beat 288) is closed at beat 288 and decoded as usual. Every further beat is accepted and discarded up to and including the beat with ``in_last``, and ``LENGTH_ERRORS`` is incremented once. The first beat after that starts a new sector.
+* A long sector (no ``in_last`` on beat 288) is closed at beat 288 and decoded as usual. Every further beat (the tail) is accepted and discarded up to and including the beat with ``in_last``, and ``LENGTH_ERRORS`` is incremented once. A long sector's last beat is beat 288. After the eight cycles that may follow it, ``in_ready`` is high for every beat of the tail, and after the tail's ``in_last`` it may again be low for up to eight cycles. The first beat after the tail starts a new sector.
 
 Output stream
 -------------
@@ -155,7 +156,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - Bit 0, ``config_pending``: the decoder's shadow copy does not yet hold the value of ``CONFIG``.
+     - Bit 0, ``config_pending``: high from every write to ``CONFIG``, of any size and value, and from the resend after either reset, until that configuration has landed in the decoder's shadow copy. It reads 1 after ``hresetn``, and it does not rise while ``core_rst_n`` alone is asserted.
    * - 0x010
      - ``SECTORS``
      - RO
@@ -187,12 +188,12 @@ Registers
      - 0
      - Short and long sectors received.
 
-The counters are 32 bits wide, wrap, and are cleared by ``core_rst_n``. They are kept in the ``core_clk`` domain and copied to the register file by a status handshake that repeats continuously. A counter read reflects every event that happened at least 32 ``hclk`` cycles earlier. After ``hresetn``, the counter registers read 0 until the first copy arrives.
+The counters are 32 bits wide, wrap, and are cleared by ``core_rst_n``. They are kept in the ``core_clk`` domain and copied to the register file by a status handshake that repeats continuously. A counter read reflects every event that happened at least 32 ``hclk`` cycles earlier. After ``hresetn``, the counter registers read 0 until the first copy arrives, at most 32 ``hclk`` cycles after ``hresetn`` rises.
 
 Configuration
 ~~~~~~~~~~~~~
 
-A write to ``CONFIG`` takes effect in the ``hclk`` domain at once and reads back at once. The whole configuration then crosses to the decoder's shadow copy on one handshake, and ``config_pending`` falls when it has landed. The decoder copies the shadow into its working set when the syndrome array loads a sector's syndrome. A sector therefore decodes with exactly one configuration: the one in the shadow at its load. A write that has landed (``config_pending`` low) applies to every sector loaded afterwards. A write that lands while a sector is being loaded applies either to that sector or to the next one, never to a part of a sector. Clean sectors are not decoded and use no configuration.
+A write to ``CONFIG`` takes effect in the ``hclk`` domain at once and reads back at once. The whole configuration then crosses to the decoder's shadow copy on one handshake, and ``config_pending`` falls when it has landed. The decoder copies the shadow into its working set when the syndrome array loads a sector's syndrome. A sector therefore decodes with exactly one configuration: the one in the shadow at its load. A noisy sector is loaded within eight cycles after its last beat or, if the previous noisy sector has not finished decoding by then, as that decode ends, before the previous sector's first output beat. A write that has landed (``config_pending`` low) applies to every sector loaded afterwards. A write that lands while a sector is being loaded applies either to that sector or to the next one, never to a part of a sector. Clean sectors are not decoded and use no configuration.
 
 After either reset ends, the register file sends the whole configuration again, so that the shadow copy equals ``CONFIG``. After ``core_rst_n`` alone, the shadow holds the reset value until the copy lands, and sectors loaded before that decode with the reset value. After ``hresetn`` alone, ``CONFIG`` returns to its reset value, and that value is then sent to the decoder.
 
@@ -212,7 +213,7 @@ Each reset is asserted asynchronously and acts at once on its own domain. Its re
      - Effect on the other domain
    * - ``core_rst_n``
      - Drops every sector in flight, frees all slots and both syndrome stores, clears the counters, returns the shadow configuration to its reset value. ``in_ready`` and ``out_valid`` fall.
-     - None. The register file keeps ``CONFIG`` and answers every access. It sends the configuration again once the decoder leaves reset.
+     - The register file keeps ``CONFIG`` and answers every access. It sends the configuration again once the decoder leaves reset, and ``config_pending`` is high from that resend until the copy lands.
    * - ``hresetn``
      - Returns ``CONFIG`` to its reset value and the counter copies to 0, and ends any handshake in progress.
      - None. The decoder keeps decoding with its shadow copy, until the reset value arrives after ``hresetn`` ends.

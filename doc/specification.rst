@@ -156,7 +156,7 @@ A slot is freed when its drain has read its last column from the channel memory.
 Output drain
 ~~~~~~~~~~~~
 
-The drain reads columns 0 to 127 of its slot from C0 and C1, and the ``flipped`` bits of the same columns from S0 and S3, through read pipelines that cannot be stalled once a read is issued. It issues a read only against a credit from the output FIFO. A read reaches the FIFO six cycles after its address is issued (address register at the pins, macro, capture register, return register, XOR and count register, FIFO write), so the FIFO has 6 + 2 = 8 entries. With ``out_ready`` held high, a sector's 128 beats leave in 128 consecutive cycles. The output register of the stream sits behind the FIFO, so ``out_ready`` is used only at the FIFO's read side and at the credit counter.
+The drain reads columns 0 to 127 of its slot from C0 and C1, and the ``flipped`` bits of the same columns from S0 and S3, through read pipelines that cannot be stalled once a read is issued. It issues a read only against a credit from the output FIFO. It issues a read in every cycle in which it holds a credit. A read reaches the FIFO six cycles after its address is issued (address register at the pins, macro, capture register, return register, XOR and count register, FIFO write), so the FIFO has 6 + 2 = 8 entries. With ``out_ready`` held high, a sector's 128 beats leave in 128 consecutive cycles. The output register of the stream sits behind the FIFO, so ``out_ready`` is used only at the FIFO's read side and at the credit counter.
 
 Micro-architecture
 ------------------
@@ -293,7 +293,7 @@ The configuration crosses from ``hclk`` to ``core_clk`` as one set on a four-pha
 Throughput
 ----------
 
-A clean sector costs the 288 input cycles. A decoded sector occupies the decoder for 146 cycles an iteration, and its drain then reads 128 columns before the next sector may start decoding. With ``I`` iterations, a sector therefore takes about ``146 I + 128 + 10`` cycles, where the last term covers the load, the end of decoding and the write-back. At the mean of three iterations that is 576 cycles, against the requirement of 720 cycles a sector, a margin of 20%. The testbench's workload run, whose sectors average more than three iterations, prints the measured figure.
+A clean sector costs 294 cycles: its 288 input cycles and the six after its last beat in which ``in_ready`` is low. A decoded sector occupies the decoder for 146 cycles an iteration, and its drain then reads 128 columns before the next sector may start decoding. With ``I`` iterations, a sector therefore takes about ``146 I + 128 + 10`` cycles, where the last term covers the load, the end of decoding and the write-back. At the mean of three iterations that is 576 cycles, against the requirement of 720 cycles a sector, a margin of 20%. The testbench's workload run, whose sectors average more than three iterations, prints the measured figure.
 
 With 32 lanes an iteration takes 290 cycles, so three iterations and the drain take about 1,010 cycles, which misses the requirement. That build is kept only as a legal configuration of the RTL.
 
