@@ -288,7 +288,7 @@ In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1, and in ``func`` at 0.
 
 Clock gates are the kit's ``sdlclkp`` cell behind a wrapper, with the test enable driven by ``scan_en``. They gate the syndrome array and flip units (enabled while decoding and in every cycle that loads the array), the state read path of S0 and S3 with its capture registers (enabled while decoding or draining), the input accumulator between sectors, and the output stage while it is idle.
 
-The configuration crosses from ``hclk`` to ``core_clk`` as one set on a four-phase request and acknowledge handshake with two-stage synchronizers. The sending registers have no reset and are loaded only while the handshake is idle, so a reset of the sending domain cannot change them while the receiver captures them. Resets clear only the requests and the flags of each side. The counters cross back on a handshake of the same kind. Resets are described in the interface description.
+The configuration crosses from ``hclk`` to ``core_clk`` as one set on a four-phase request and acknowledge handshake with two-stage synchronizers. The sending registers have no reset and are loaded only while the handshake is idle, so a reset of the sending domain cannot change them while the receiver captures them. Resets clear only the requests and the flags of each side. The counters cross back on a handshake of the same kind. Its request can stay raised through a reset of the register file, with a snapshot taken before that reset, so after ``hresetn`` the register file acknowledges the first request it sees without copying it and takes the next one, which the core raises with a fresh snapshot. Resets are described in the interface description.
 
 Throughput
 ----------

@@ -22,6 +22,7 @@ module status_crossing #(
 
   logic             request_sync;
   logic             acknowledge;
+  logic             fresh;
 
   // Repeat the transfer whenever the last one has closed
   assign capture = source_ready && !request && !acknowledge_sync;
@@ -61,15 +62,21 @@ module status_crossing #(
     .sync_out (request_sync)
   );
 
-  // Copy the snapshot on the request's rising edge
-  assign landed = request_sync && !acknowledge;
+  // Copy the snapshot on the request's rising edge. The first request seen after this
+  // side's reset may carry a snapshot taken before or during the reset, so acknowledge it
+  // without a copy and wait for one that the source captures afterwards.
+  assign landed = request_sync && !acknowledge && fresh;
 
   always_ff @(posedge target_clk or negedge target_rst_n) begin
     if (!target_rst_n) begin
       acknowledge <= 1'b0;
       copy_valid  <= 1'b0;
+      fresh       <= 1'b0;
     end else begin
       acknowledge <= request_sync;
+      if (request_sync && !acknowledge) begin
+        fresh <= 1'b1;
+      end
       if (landed) begin
         copy_valid <= 1'b1;
       end

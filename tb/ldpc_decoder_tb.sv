@@ -900,6 +900,70 @@ module ldpc_decoder_tb;
     wait_tag(tag);
   endtask
 
+  // Register reset held for hundreds of hclk cycles while sectors leave, then
+  // every counter read back to back from the first cycle after it ends
+  task automatic run_hreset_hold();
+    int set;
+    int clean;
+    int tag;
+    int id;
+    int ids[$];
+    int first_copy;
+    realtime start;
+    logic [31:0] value;
+    set = load_set("mixed");
+    clean = first_sector_where(set, 0, 0);
+    background_reads = 0;
+
+    note("hreset_hold: one clean sector before the reset");
+    tag = queue_sector(set, clean);
+    wait_tag(tag);
+    hcycles(40);
+    u_ahb.read(ADDR_SECTORS, value);
+
+    // Deliver two more while hresetn is low, so that any copy taken before it is stale
+    note("hresetn asserted");
+    start = $realtime;
+    hresetn = 1'b0;
+    hcycles(20);
+    for (int i = 0; i < 2; i++) begin
+      tag = queue_sector(set, clean);
+      wait_tag(tag);
+    end
+    do
+      @(posedge hclk);
+    while ($realtime - start < 470.0 * hclk_ns - 0.3);
+    note($sformatf("hreset_hold: hresetn released after %0.0f hclk cycles", ($realtime - start) / hclk_ns));
+
+    // Read every counter back to back from the first cycle after the release
+    fork
+      begin
+        #0.25;
+        hresetn = 1'b1;
+      end
+      begin
+        #(0.25 + drive_delay / 2.0);
+        for (int i = 0; i < 120; i++)
+          ids.push_back(u_ahb.queue(1, TRANS_NONSEQ, 0, SIZE_WORD, ADDR_SECTORS + 12'(4 * (i % 6)), 0));
+      end
+    join
+    u_ahb.wait_id(ids[ids.size() - 1]);
+
+    // SECTORS reads 0 until the first copy, and never again after it
+    first_copy = -1;
+    for (int i = 0; i < ids.size(); i += 6) begin
+      value = u_ahb.result[ids[i]];
+      if (value != 0 && first_copy < 0)
+        first_copy = i;
+      else if (value == 0 && first_copy >= 0)
+        fail($sformatf("SECTORS read %0d returns 0 after the first copy at read %0d", i, first_copy));
+    end
+    if (first_copy < 0)
+      fail("SECTORS never left 0 after hresetn");
+    else
+      note($sformatf("hreset_hold: first copy seen at read %0d after the release", first_copy));
+  endtask
+
   // Minimum-length resets, alone and together, swept over a configuration handshake
   task automatic run_reset_sweep();
     int set;
@@ -1238,6 +1302,7 @@ module ldpc_decoder_tb;
       "ahb":         run_ahb();
       "core_reset":  run_core_reset();
       "ahb_reset":   run_ahb_reset();
+      "hreset_hold": run_hreset_hold();
       "reset_sweep": run_reset_sweep();
       "drain":       run_drain();
       "random":      run_random();
