@@ -14,7 +14,7 @@ OPENROAD_PYTHON = taskset -c $(FLOW_CPUS) openroad -python -exit -no_splash
 
 .PHONY: all kit code-table vectors test-model bench lanes32 fourstate synth floorplan place global-place \
 	check-placed check-floorplan placed-report congestion-report early cts grt-rebalance route final clock-report trunk-report \
-	scan-shift port-report layout-checks function ci signoff clean eco eco-route
+	trunk-report-cases scan-shift port-report layout-checks function ci signoff clean eco eco-route
 
 all: place
 
@@ -137,9 +137,11 @@ eco-route:
 	    grep '^Extraction of' $(FLOW_LOGS)/5_2_eco_check.log; exit 0; \
 	  fi; \
 	  count=$$(wc -l < $(ECO_RETRY_NETS) 2> /dev/null || echo 0); \
-	  grep -h -E 'DRT-(1010|1231)' $(FLOW_LOGS)/5_2_eco_$$try.log | \
+	  errors=$$(grep -h -E 'DRT-(1010|1231)' $(FLOW_LOGS)/5_2_eco_$$try.log); \
+	  if [ $$? -gt 1 ]; then echo "ECO: cannot read $(FLOW_LOGS)/5_2_eco_$$try.log"; exit 1; fi; \
+	  printf '%s\n' "$$errors" | \
 	    sed -n -e 's/.* on net \([^ ]*\).*/\1/p' -e 's/.*DRT-1231.* \([^ ]*\/[^ ,.]*\).*/\1/p' \
-	    >> $(ECO_RETRY_NETS); \
+	    >> $(ECO_RETRY_NETS) || exit 1; \
 	  sort -u -o $(ECO_RETRY_NETS) $(ECO_RETRY_NETS); \
 	  if [ $$(wc -l < $(ECO_RETRY_NETS)) -le $$count ]; then \
 	    echo "ECO: try $$try failed without new DRT-1010 or DRT-1231 nets"; exit 1; \
@@ -171,7 +173,35 @@ clock-report:
 trunk-report:
 	mkdir -p build/reports
 	$(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FLOW_RESULTS)/6_final.odb \
-	  2>&1 | tee build/reports/trunk.log
+	  > build/reports/trunk.log 2>&1; status=$$?; cat build/reports/trunk.log; exit $$status
+
+# The trunk report on small generated databases
+# Each bad case holds one fault, so it must fail with exactly one problem of its kind.
+TRUNK_CASES = build/trunk_cases
+TRUNK_CASE_KINDS = good:none met2_run:layer single_width:width spacing:spacing strap:spacing
+
+trunk-report-cases:
+	rm -rf $(TRUNK_CASES)
+	mkdir -p $(TRUNK_CASES)
+	$(OPENROAD_PYTHON) tests/cases/trunk_cases.py --out $(TRUNK_CASES) --platform $(FLOW_HOME)/platforms/sky130hd \
+	  > $(TRUNK_CASES)/cases.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(TRUNK_CASES)/cases.log; exit $$status
+	@failed=""; \
+	for entry in $(TRUNK_CASE_KINDS); do \
+	  name=$${entry%%:*}; kind=$${entry#*:}; log=$(TRUNK_CASES)/$$name/trunk.log; \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(TRUNK_CASES)/$$name/6_final.odb > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$kind = none ]; then \
+	    [ $$status -eq 0 ] && grep -q '^trunk report: PASS (0 problems)$$' $$log; \
+	  else \
+	    [ $$status -eq 1 ] && grep -q '^trunk report: FAIL (1 problems)$$' $$log && grep -q "^  $$kind: " $$log; \
+	  fi; \
+	  if [ $$? -eq 0 ]; then verdict=right; else verdict=WRONG; failed="$$failed $$name"; fi; \
+	  echo "trunk cases: $$name, exit $$status, $$(tail -n 1 $$log), expected $$kind, $$verdict"; \
+	  grep "^  $$kind: " $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "trunk cases: FAIL on$$failed"; exit 1; fi; \
+	echo "trunk cases: PASS"
 
 scan-shift:
 	taskset -c $(FLOW_CPUS) $(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v

@@ -94,6 +94,7 @@ step kit make --no-print-directory kit PYTHON="$PYTHON"
 background function signoff_step build/ci/function.log signoff/ldpc_decoder.toml \
   --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out build/signoff/function
 step fourstate make --no-print-directory fourstate
+step trunk-cases make --no-print-directory trunk-report-cases
 
 # Place globally, then check that database
 # A failed placement would start the flow again in each check, so the checks are counted as
