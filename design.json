@@ -70,7 +70,6 @@
       "+test=ahb +hclk_ns=24.8 +hclk_phase_ns=11.9",
       "+test=core_reset",
       "+test=ahb_reset +hclk_ns=25.2",
-      "+test=hreset_hold +hclk_ns=24.4 +hclk_phase_ns=4.7",
       "+test=reset_sweep +hclk_ns=25.2 +hclk_phase_ns=5.5",
       "+test=drain",
       "+test=random +seed=1 +hclk_ns=24.9 +hclk_phase_ns=9.1",

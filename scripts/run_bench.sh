@@ -18,13 +18,12 @@ declare -A runs=(
   [ahb]="+test=ahb +hclk_ns=24.8 +hclk_phase_ns=11.9"
   [core_reset]="+test=core_reset"
   [ahb_reset]="+test=ahb_reset +hclk_ns=25.2"
-  [hreset_hold]="+test=hreset_hold +hclk_ns=24.4 +hclk_phase_ns=4.7"
   [reset_sweep]="+test=reset_sweep +hclk_ns=25.2 +hclk_phase_ns=5.5"
   [drain]="+test=drain"
   [random1]="+test=random +seed=1 +hclk_ns=24.9 +hclk_phase_ns=9.1"
   [random2]="+test=random +seed=2 +hclk_ns=25.1 +hclk_phase_ns=1.7"
 )
-order=(workload mixed stall revert config ahb core_reset ahb_reset hreset_hold reset_sweep drain random1 random2)
+order=(workload mixed stall revert config ahb core_reset ahb_reset reset_sweep drain random1 random2)
 
 selected=("$@")
 if [ ${#selected[@]} -eq 0 ]; then

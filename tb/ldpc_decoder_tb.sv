@@ -898,15 +898,16 @@ module ldpc_decoder_tb;
     wait_config_landed();
     tag = queue_sector(set, 6 % set_count[set]);
     wait_tag(tag);
+
+    hreset_hold();
   endtask
 
   // Register reset held for hundreds of hclk cycles while sectors leave, then
   // every counter read back to back from the first cycle after it ends
-  task automatic run_hreset_hold();
+  task automatic hreset_hold();
     int set;
     int clean;
     int tag;
-    int id;
     int ids[$];
     int first_copy;
     realtime start;
@@ -915,7 +916,7 @@ module ldpc_decoder_tb;
     clean = first_sector_where(set, 0, 0);
     background_reads = 0;
 
-    note("hreset_hold: one clean sector before the reset");
+    note("ahb_reset: one clean sector, then hresetn held while two more leave");
     tag = queue_sector(set, clean);
     wait_tag(tag);
     hcycles(40);
@@ -933,7 +934,7 @@ module ldpc_decoder_tb;
     do
       @(posedge hclk);
     while ($realtime - start < 470.0 * hclk_ns - 0.3);
-    note($sformatf("hreset_hold: hresetn released after %0.0f hclk cycles", ($realtime - start) / hclk_ns));
+    note($sformatf("ahb_reset: hresetn released after %0.0f hclk cycles", ($realtime - start) / hclk_ns));
 
     // Read every counter back to back from the first cycle after the release
     fork
@@ -961,7 +962,7 @@ module ldpc_decoder_tb;
     if (first_copy < 0)
       fail("SECTORS never left 0 after hresetn");
     else
-      note($sformatf("hreset_hold: first copy seen at read %0d after the release", first_copy));
+      note($sformatf("ahb_reset: first copy seen at read %0d after the release", first_copy));
   endtask
 
   // Minimum-length resets, alone and together, swept over a configuration handshake
@@ -1302,7 +1303,6 @@ module ldpc_decoder_tb;
       "ahb":         run_ahb();
       "core_reset":  run_core_reset();
       "ahb_reset":   run_ahb_reset();
-      "hreset_hold": run_hreset_hold();
       "reset_sweep": run_reset_sweep();
       "drain":       run_drain();
       "random":      run_random();
