@@ -305,8 +305,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Y4
      - An AHB output's slew changed from run to run: ``hrdata[19]`` was 1.181 ns against 1.0 ns on ``xb`` and passed on ``route-20`` and ``route-21``. Nothing in the flow kept a port's last buffer near its pin.
      - high
-     - Confirmed. On ``route-21`` the timing-driven placement's repair had replaced 23 of the 32 ``hrdata`` port buffers by chains whose last buffer stood 0.9 to 1.45 mm from the pin, and the router put 12 of those nets mostly on met1 (``hrdata[15]``: 0.838 ns). Fixed on main after release 1.4, not in it: ``flow/port_stages.tcl`` puts every output port's last stage within 50 um of its pin and repeats the net behind it every 400 um or less, before the resize stage's repair, and ``scripts/port_report.tcl`` (``make port-report``, in the layout checks) reports each interface's worst outputs with their margin and fails on a last stage beyond reach; it failed on 34 ports of ``route-21``. At global route (``p1``) the report passes and the worst output reads 0.116 ns against 0.848 ns; routed (``p3``) it passes with the worst output at 0.145 ns against 0.838 ns. Release 1.4's outputs are those of ``route-21``.
-     - ``route-21``, ``p1``, ``p3`` (``runs/routing.rst``, Twelfth pass).
+     - Confirmed. On ``route-21`` the timing-driven placement's repair had replaced 23 of the 32 ``hrdata`` port buffers by chains whose last buffer stood 0.9 to 1.45 mm from the pin, and the router put 12 of those nets mostly on met1 (``hrdata[15]``: 0.838 ns). Fixed in release 1.5: ``flow/port_stages.tcl`` puts every output port's last stage within 50 um of its pin and repeats the net behind it every 400 um or less, before the resize stage's repair, and ``scripts/port_report.tcl`` (``make port-report``, in the layout checks) reports each interface's worst outputs with their margin and fails on a last stage beyond reach; it failed on 34 ports of ``route-21``. At global route (``p1``) the report passes and the worst output reads 0.116 ns against 0.848 ns; routed (``p3``) it passes with the worst output at 0.145 ns against 0.838 ns. On ``route-23``, release 1.5's layout, it passes with the worst ``hrdata`` at 0.125 ns and the worst output at 0.136 ns (``out_data[63]``).
+     - ``route-21``, ``p1``, ``p3`` (``runs/routing.rst``, Twelfth pass); ``route-23``.
    * - Y5
      - The run excerpts in ``runs/`` were stale: the clock and trunk reports from ``signoff-9`` (release 1.0), the verdict from the rerun ``signoff-14``, the worst setup path from ``signoff-13``.
      - medium

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of the Toccoa-LDPC decoder is tag ``v1.5`` (branch ``release-1.5``). Its RTL, flow, constraints and sign-off configuration are those of commit 979a93a, its recorded figures those of commit 4a1c491, and the commits after it up to the tag change only documents and the pending list. Against release 1.4 it changes:
+
+* the register file takes no counter copy from the first status request after ``hresetn``, whose snapshot could be older than the reset, and the ``ahb_reset`` run holds ``hresetn`` for 471 ``hclk`` cycles while sectors leave and reads every counter back to back after it (``runs/function.rst``);
+* every output port's last stage stands within 50 um of its pin (``flow/port_stages.tcl``), and ``make port-report`` is among the layout checks;
+* ``make trunk-report`` returns the report's status, and the report excuses only the part of a wire within 1.5 um of a pin and measures the trunk's spacing to other nets (``runs/routing.rst``, Thirteenth pass);
+* ``runs/signoff.csv`` holds the figures of ``route-23``, recorded by ``record-6``.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``route-23`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout with ``build/`` empty and the locked limits beside it, started at 04:24 from commit 42e1360. Commits 08c3b6d and 979a93a, which change the trunk report, the make recipes, CI, the bench's ``ahb_reset`` phase and its run list but no flow input, were pulled into the checkout during synthesis, so every file that the run read after that is 979a93a's. The flow took 1 hour 48 minutes. Its sign-off run ``signoff-18`` failed only the record check, on 1,560 excepted endpoints against release 1.4's 1,554. ``record-6`` wrote the run's figures on its own build (commit 4a1c491), and ``signoff-19``, the whole ``signoff run`` on the same build in a checkout of 4a1c491, ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup is +0.616 ns at ss and hold +0.064 ns at ff, with every other sign-off figure within its limit (README, Status).
+
+The layout checks of ``route-23``: the port report, scan shift on all eight chains (6,102 flops) and the four-state run pass. The clock report fails at ss on ``core_clk``'s insertion delay (4.437 ns) and skew (0.737 ns), and on nine tree pins over 0.5 ns at ss and five at tt, all on ``clock_branch_4_1_net``; ``hclk`` passes at every corner. The trunk report fails with 3,475 problems. ``make signoff`` exits 2 for those.
+
+Against release 1.4 the clock-tree slew is given back: release 1.4 had no tree pin over 0.5 ns at any corner (``runs/clock_tree.rst``, Twelfth pass). Setup falls from +0.761 to +0.616 ns and hold rises from +0.048 to +0.064 ns; the worst output port's slew falls from 0.838 ns to 0.136 ns. The trunk count is not comparable with release 1.4's, since the report now counts what it excused before.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``handoff-7`` is ``make handoff`` and ``make handoff-spoil`` on ``route-23``'s database, in its checkout, on four CPUs beside ``signoff-19``; it took 12 minutes. Every view passes its check, the timing models lie within 0.095, 0.047 and 0.034 ns of the block at ss, tt and ff, and all 6 spoiled views are caught.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with ``route-23``'s figure, its cause, its best attempt and the record of every attempt. None is a sign-off check.
+
+* ``core_clk`` insertion delay at ss: 4.437 ns against 3.5 ns. Best attempt: ``xb``, 4.254 ns.
+* ``core_clk`` skew at ss: 0.737 ns against 0.6 ns. Best attempt: ``p3``, 0.522 ns, not released.
+* Clock-tree slew: 9 pins over 0.5 ns at ss and 5 at tt on ``clock_branch_4_1_net``. Met on release 1.4.
+* Trunk wiring: 3,475 problems, 3,463 of them met1 and met2 wires beyond pin access.
+
 Release 1.4
 -----------
 

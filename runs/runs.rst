@@ -1213,5 +1213,68 @@ Every flow run that decided something, with its slow-corner figures in function 
      - -
      - -
      - ``signoff.rst``, Tenth pass
+   * - fn-s13
+     - ``make function`` of main at 979a93a (the counter repair, the held-``hresetn`` phase in ``ahb_reset``), three threads: lock, design, bench (16 items), coverage and mutants pass; the same four mutants survive
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``function.rst``, Counter copy after a long register reset
+   * - trk-cases
+     - ``make trunk-report-cases`` on main at 08c3b6d: the repaired trunk report passes the good database and fails each of the four bad ones on its one fault; the earlier script passed all five; ``make trunk-report`` exits 2 with no database and on the ``met2_run`` and ``spacing`` databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``routing.rst``, Thirteenth pass
+   * - route-23
+     - layout of release 1.5: ``make signoff NUM_CORES=12 FLOW_CPUS=0-11`` on a clean checkout of 42e1360, ``build/`` empty, from 04:24; 08c3b6d and 979a93a (trunk report, recipes, CI, the bench phase and its run list; no flow input) were pulled into the checkout during synthesis, so the run is of 979a93a. Port stages 119 on 29 outputs; rebalance 62, 6 and 4 stages; detailed routing 54,396 to 0 violations in 19 iterations, six antenna rounds (159, 8, 1, 1, 2, 1 violations); flow 1 h 48 min. Sign-off (``signoff-18``): **SIGNOFF FAIL ldpc_decoder: 29 passed; failed: record** (1,560 excepted endpoints against 1,554); setup +0.616 ns, hold +0.064 ns. Layout checks: ``core_clk`` 4.437 ns and 0.737 ns at ss (fail), 9 tree pins over 0.5 ns at ss and 5 at tt (fail), ``hclk`` passes; trunk report 3,475 problems (fail); port report, scan shift 8 of 8 chains (6,102 flops) and four-state pass
+     - +0.616
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 2,361,943
+     - ``signoff.rst``, Eleventh pass; ``clock_tree.rst``, Twelfth pass; ``routing.rst``, Thirteenth pass
+   * - record-6
+     - ``signoff run --record --only size,placement,routing,power,slack,exceptions,constrained -j 8`` on ``route-23``'s build, in its checkout at 979a93a; wrote its 13 figures to ``runs/signoff.csv`` (commit 4a1c491)
+     - +0.616
+     - 0.00
+     - +0.064
+     - -
+     - -
+     - -
+     - ``signoff.rst``, Eleventh pass
+   * - signoff-19
+     - sign-off of release 1.5: ``signoff run signoff/ldpc_decoder.toml -j 10 --out build/signoff/signoff19`` on ``route-23``'s build in a checkout of 4a1c491, 37 minutes with ``handoff-7`` beside it: **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**, the record check included; worst setup path ``update_rotation[0]`` to ``syndrome[552]``
+     - +0.616
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 2,361,943
+     - ``signoff.rst``, Eleventh pass
+   * - handoff-7
+     - ``make handoff`` and ``make handoff-spoil`` on ``route-23``'s database, four CPUs, 12 minutes: every view passes, models within 0.095, 0.047 and 0.034 ns of the block at ss, tt and ff, 6 of 6 spoiled views caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/release.rst``, Release 1.5
+   * - ci-11
+     - CI of main at 979a93a in a clean clone, empty HOME, three CPUs beside ``route-23``'s flow: 9 passed, 0 failed in 949 s; synthesis to global placement 800 s with the function sign-off (432 s) beside it, the trunk report's cases 4 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff.rst``, Eleventh pass
 
 Area is the core's cell area with the macros (1,713,356 um2 of it) as the placer reports it, and for routed runs sign-off's cell area (563,827 um2) with the macros.
