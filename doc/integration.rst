@@ -3,14 +3,14 @@ Integration notes
 
 The decoder is a hard block of 4,140.0 um by 1,191.36 um with eight SRAM macros inside. The controller places it twice, once per NAND channel. Each instance takes sectors from its channel interface at the north edge and hands corrected data to the buffer manager at the south edge. It is configured over AHB-Lite from the west end, where its clocks, resets and scan ports also enter. Both instances are the same block, so everything below applies to each of them.
 
-Sign-off passes on the database of release 1.4, but the project's own clock and trunk reports still fail (see the end). Release 1.4's flow, RTL and constraints are those of commit 08ffecb, and its release run ``route-22`` is a clean ``make signoff`` of that commit, with ``signoff-17`` as its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-22`` and from the outputs of ``signoff-17``. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
+Sign-off passes on the database of release 1.5, but the project's own clock and trunk reports still fail (see the end). Release 1.5 is tag ``v1.5``. Its flow, RTL and constraints are those of commit 979a93a, and its recorded figures those of commit 4a1c491. Its layout, run ``route-23``, is a clean ``make signoff`` of commit 979a93a, and ``signoff-19`` is its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-23`` and from the outputs of ``signoff-19``. The project's own layout checks of ``route-23`` read the parasitics of ``signoff-18``, the sign-off inside that ``make signoff``, which are the same as ``signoff-19``'s. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
 
 Outline and pins
 ----------------
 
 The outline runs from (0, 0) to (4,140.0, 1,191.36) um. It was fixed at RTL freeze (the specification, section RTL freeze), and the flow takes it as given. The standard-cell rows fill the core from (5.06, 5.44) to (4,134.94, 1,185.92) um, about 5 um inside each edge. The east edge has no signal pins.
 
-The pin positions below were read with OpenROAD from the routed database of ``route-22``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
+The pin positions below were read with OpenROAD from the routed database of ``route-23``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - Layer
      - Ports
      - Range set by the floorplan (um)
-     - Pin centres in ``route-22`` (um)
+     - Pin centres in ``route-23`` (um)
    * - North
      - met2
      - ``in_data[31:0]``, ``in_valid``, ``in_last``, ``in_ready`` (35 pins)
@@ -30,7 +30,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - met2
      - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_fail``, ``out_iterations[4:0]``, ``out_corrected[13:0]``, ``out_ready`` (87 pins)
      - x = 3,642.6 to 4,134.9, east of the state row
-     - x = 3,734.51 to 4,085.03
+     - x = 3,737.27 to 4,085.03
    * - West
      - met3
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode`` (18 pins)
@@ -40,7 +40,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - met3
      - ``hclk``, ``hresetn`` and the AHB-Lite slave ports (88 pins)
      - y = 359.6 to 713.7
-     - y = 360.74 to 712.98, ``hclk`` at 616.42
+     - y = 360.74 to 712.98, ``hclk`` at 594.66
    * - West
      - met3
      - ``core_clk``
@@ -59,7 +59,7 @@ Keep-outs
 
 The LEF abstract obstructs the wells, li1 and met1 to met4 over the whole outline, so no top-level wire can cross the block on those layers. Met5 carries only the block's own supply straps, which are pins of the abstract (see Power grid). The block's rule is that met5 carries no signal. A top-level signal on met5 between the straps has not been checked, so route top-level signals around the block.
 
-Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-22`` they stand as follows, where the floorplan script puts them in every run:
+Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-23`` they stand as follows, where the floorplan script puts them in every run:
 
 ============  ========  ===========  ==========================================================  ==================
 Row           Macros    Orientation  West edges, x (um)                                          y (um)
@@ -85,14 +85,14 @@ Join the controller's grid to both ends of every strap, at the west edge and at 
 =======  ===========================  ==============================  ==============
 Rail     Worst static drop            Where                           Run
 =======  ===========================  ==============================  ==============
-``VDD``  0.47% (8.41 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-17``
-``VSS``  0.45% (8.10 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-17``
+``VDD``  0.47% (8.41 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-19``
+``VSS``  0.45% (8.11 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-19``
 =======  ===========================  ==============================  ==============
 
 Sign-off made this analysis with these assumptions:
 
 * Ideal supplies at the 86 feed points of each rail, and the kit's layer resistances.
-* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 120.5 mW in all (``signoff-17``), or about 67 mA on each rail.
+* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 121.0 mW in all (``signoff-19``), or about 67 mA on each rail.
 * 5 mW for each SRAM, from the sign-off limits, added to what the SRAM Liberty states. The eight SRAMs come to 60.1 mW. Their real current is not known, so both drops are estimates.
 
 Current density was not checked. The drop of the controller's grid up to the strap ends adds to the block's, and the 3% limit covers both. With the block at 0.47%, the controller's grid may drop up to 2.53% at the strap ends.
@@ -100,26 +100,26 @@ Current density was not checked. The drop of the controller's grid up to the str
 Clocks
 ------
 
-``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. The root and spine nets of both clocks are routed first, alone, on met3 and met4, and held there through the rest of the route, and the branches are balanced again on the global route, each against its clock's latest branch, with ``clkbuf_8`` stages ahead of its gate or branch driver. In ``route-22`` the earliest ``core_clk`` sink at ss is ``u_c1/write_data_pin[7]``, alone on a leaf of the ungated branch ``clock_branch_6_1`` in column 3, and the latest is ``u_engine/u_array/syndrome[781]`` in column 2.
+``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. The root and spine nets of both clocks are routed first, alone, on met3 and met4, and held there through the rest of the route, and the branches are balanced again on the global route, each against its clock's latest branch, with ``clkbuf_8`` stages ahead of its gate or branch driver. In ``route-23`` the earliest ``core_clk`` sink at ss is ``u_engine/u_state/g_half[1].g_field[2].g_history.u_memory/read_address_pin[4]``, alone on a leaf of the branch of clock gate ``u_engine/u_memory_gate/gate_7_0``, below the state row's top edge in column 3. The latest is ``u_syndrome/rotate_word[1][2]``, on the branch of clock gate ``u_syndrome/u_gate/gate_4_1`` in column 2.
 
-Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 266 ``hclk`` registers in ``route-22``, 20 lie at the west end by the pin and 246 between x = 3,000 um and 3,635 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers in column 0, 16 in column 2 and 230 in column 3). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries six ``clkbuf_8`` delay stages in ``route-22`` and column 2's branch three. Both trees can change from one run to the next, so take their figures from the run that you integrate.
+Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 267 ``hclk`` registers in ``route-23``, 20 lie at the west end by the pin and 247 between x = 2,730 um and 3,615 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers on the branch of column 0, 18 on column 2's and 229 on column 3's). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries six ``clkbuf_8`` delay stages in ``route-23`` and column 2's branch three. Both trees can change from one run to the next, so take their figures from the run that you integrate.
 
-The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-17`` (``route-22``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same run, the mean over the clock's registers of each register's arrival midway between early and late. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
+The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-18`` (``route-23``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same database (``signoff-19``), the mean over the clock's registers of each register's arrival midway between early and late. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
 
 ======================  ==================  ==================  =========  ==========================
 Clock, corner           Insertion delay     Earliest sink       Skew       Mean register arrival
 ======================  ==================  ==================  =========  ==========================
-``core_clk``, ss        4.281 ns            3.505 ns            0.776 ns   3.701 ns
-``core_clk``, tt        2.320 ns            1.847 ns            0.473 ns   2.037 ns
-``core_clk``, ff        1.570 ns            1.241 ns            0.329 ns   1.365 ns
-``hclk``, ss            3.162 ns            2.783 ns            0.380 ns   2.887 ns
-``hclk``, tt            1.741 ns            1.473 ns            0.269 ns   1.622 ns
-``hclk``, ff            1.180 ns            0.997 ns            0.183 ns   1.099 ns
+``core_clk``, ss        4.437 ns            3.700 ns            0.737 ns   3.846 ns
+``core_clk``, tt        2.388 ns            1.964 ns            0.424 ns   2.108 ns
+``core_clk``, ff        1.612 ns            1.318 ns            0.294 ns   1.412 ns
+``hclk``, ss            3.174 ns            2.763 ns            0.411 ns   2.893 ns
+``hclk``, tt            1.749 ns            1.463 ns            0.286 ns   1.626 ns
+``hclk``, ff            1.184 ns            0.991 ns            0.194 ns   1.102 ns
 ======================  ==================  ==================  =========  ==========================
 
-The ``core_clk`` tree has 5,851 sinks and the ``hclk`` tree 266. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
+The ``core_clk`` tree has 5,851 sinks and the ``hclk`` tree 267. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
 
-No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-17`` the ``core_clk`` port registers lie within 0.412 ns of the mean register arrival at ss against a limit of 0.5 ns, and the ``hclk`` port registers within 0.299 ns against a limit of 0.75 ns.
+No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-19`` the ``core_clk`` port registers lie within 0.352 ns of the mean register arrival at ss against a limit of 0.5 ns, and the ``hclk`` port registers within 0.324 ns against a limit of 0.75 ns.
 
 Resets
 ------
@@ -187,7 +187,7 @@ The budgets are the specification's. Each is the part of the clock period that t
      - 12.5 inside the block, no hold check
      - 12.5 inside the block, no hold check
 
-Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-17`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.627 ns of setup slack (``scan_out[5]`` at ss) and 0.189 ns of hold slack (``hreadyout`` at ff) in function mode. The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
+Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-19`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.554 ns of setup slack (``scan_out[5]`` at ss) and 0.175 ns of hold slack (``hreadyout`` at ff) in function mode. Every output port's last stage stands within 50 um of its pin (``flow/port_stages.tcl``). In ``route-23`` the farthest stands 42 um from its pin (``out_data[63]``). The port report (``make port-report``) reads the worst output slew at ss as 0.136 ns, also at ``out_data[63]``, and 0.125 ns on the AHB outputs (``hrdata[8]``). The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
 
 Scan chains
 -----------
@@ -195,7 +195,7 @@ Scan chains
 The block has full scan with eight chains. Chains 0 to 5 shift on ``core_clk`` and chains 6 and 7 on ``hclk``. To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at 20 MHz (50 ns). In function mode, hold both at 0. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``:
 
 =====  ============  =========================  ==========================  =====================
-Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-22``
+Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-23``
 =====  ============  =========================  ==========================  =====================
 0      ``core_clk``  285.94                     294.10                      972
 1      ``core_clk``  284.58                     299.54                      973
@@ -204,14 +204,14 @@ Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flop
 4      ``core_clk``  280.50                     290.02                      972
 5      ``core_clk``  279.14                     296.82                      973
 6      ``hclk``      277.78                     291.38                      133
-7      ``hclk``      276.42                     298.18                      133
+7      ``hclk``      276.42                     298.18                      134
 =====  ============  =========================  ==========================  =====================
 
-``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-22`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 6,101 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
+``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-23`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 6,102 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
 
-``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,835 on ``core_clk`` and 266 on ``hclk`` in ``route-22``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
+``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,835 on ``core_clk`` and 267 on ``hclk`` in ``route-23``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
 
-At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-22`` the flow's repair put a hold delay cell (``dlygate4sd3_1``) between the pin and its buffer on five ``scan_in`` ports and resized the buffer of the other three to ``buf_16``, while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
+At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-23`` the flow's repair put a hold delay cell (``dlygate4sd3_1``) between the pin and its buffer on ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[7]``, and resized the buffer of the other four to ``buf_12`` (``scan_in[3]`` and ``scan_in[4]``) or ``buf_16`` (``scan_in[5]`` and ``scan_in[6]``), while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
 
 Estimates
 ---------
@@ -219,29 +219,31 @@ Estimates
 The SRAMs have only a typical view, which every corner reads. The constraints derate it by 10% both ways, and by 16% late at the slow corner. These figures rest on it and are estimates:
 
 * Every timing figure of a path that starts or ends at an SRAM, at every corner, and every figure of the timing models that passes through an SRAM.
-* The power of the workload, 120.5 mW, of which 60.1 mW is in the SRAMs (``signoff-17``), and the IR drop that follows from it.
-* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-17``.
+* The power of the workload, 121.0 mW, of which 60.1 mW is in the SRAMs (``signoff-19``), and the IR drop that follows from it.
+* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-19``.
 * The clock arrival at the SRAM clock pins, whose load is the typical view's pin capacitance.
 
 Open misses
 -----------
 
-``signoff-17`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.761 ns (function mode, ss) and the worst hold slack 0.048 ns (ff, in both modes). No pin misses its slew or capacitance limit, no net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean.
+``signoff-19`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.616 ns (function mode, ss) and the worst hold slack 0.064 ns (ff, in both modes). Sign-off's electrical check found no pin over its slew or capacitance limit. No net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean. The clock tree's 0.5 ns slew limit is measured by the clock report below.
 
-The project's own layout checks below fail on the database of ``route-22``, with the parasitics that ``signoff-17`` extracted. No clock-tree pin of either clock is over 0.5 ns at any corner there. Each of these misses stands in ``signoff/pending`` with its figure.
+The project's own layout checks below fail on the database of ``route-23``, with the parasitics that ``signoff-18`` extracted. Each of these misses stands in ``signoff/pending`` with its figure. The other layout checks pass there: scan shift through all eight chains, the port report and the four-state run.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Check
-     - Figure in ``route-22`` (``signoff-17``)
+     - Figure in ``route-23`` (``signoff-18``'s parasitics)
    * - Clock insertion delay (``make clock-report``)
-     - ``core_clk`` 4.281 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
+     - ``core_clk`` 4.437 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner (3.174 ns at ss), and ``core_clk`` at tt and ff.
    * - Clock skew (``make clock-report``)
-     - ``core_clk`` 0.776 ns at ss, against 0.6 ns. Its earliest sink there is ``u_c1/write_data_pin[7]`` (see Clocks). ``hclk`` meets it at every corner, and ``core_clk`` at tt and ff.
+     - ``core_clk`` 0.737 ns at ss, against 0.6 ns, between the earliest and latest sinks named in Clocks. ``hclk`` meets it at every corner (0.411 ns at ss), and ``core_clk`` at tt and ff.
+   * - Clock tree slew (``make clock-report``)
+     - 9 ``core_clk`` tree pins over 0.5 ns at ss, the worst 0.895 ns at ``clock_local_clock_branch_4_1_level1_6/A``, and 5 at tt, the worst 0.584 ns. None is over at ff, and no ``hclk`` pin is over at any corner. Every one is on ``clock_branch_4_1_net``, which runs from the branch driver ``clock_branch_4_1`` (``clkbuf_16``) to its seven level-one ``clkbuf_16`` stages and one antenna diode. These loads lie within about 420 um by 610 um, but the routed net is about twice as long as a Steiner tree over them, and sign-off extracts 0.443 pF on it at ss.
    * - Clock trunk wiring (``make trunk-report``)
-     - 1,313 met1 and met2 wires more than 1.5 um from a pin, on the 457 trunk nets. Every root and spine net lies on met3 and met4. Every met3 and met4 trunk wire is at the rule's 0.6 um.
+     - 3,475 problems on the 505 trunk nets. 3,463 met1 and met2 wires run beyond pin access, 5,124 um on met1 and 8,729 um on met2. In 10 places a signal wire lies 0.385 to 0.400 um from a spine net on met3 (``clock_spine_1_net``, ``clock_spine_2_net``, ``bus_clock_spine_1_net``, ``bus_clock_spine_2_net``), against the rule's 0.6 um. The spine nets are held as special wires while the detailed router runs, so it keeps only the layer's own spacing from them. Two leaf nets, ``clock_local_clock_branch_4_1_leaf_42_net`` and ``clock_local_clock_branch_6_1_leaf_26_net``, drive the delay stages ahead of the ``clk0`` pins of C0 and C1 but lack the ``CLOCK_TRUNK`` rule. Every root and spine net lies wholly on met3 and met4.
 
 Hand-off views
 --------------
@@ -338,19 +340,19 @@ Read-back checks
 
 A model figure may be 10 ps below the block's (rounding) and 150 ps above it. The model is pessimistic for two reasons. The SDF that carries the derates holds one delay per arc and edge, so a cell with arcs of both senses (xor, xnor, a mux select) gets the worse of the two. On the routed database of run ``route-7``, that added 0.11 ns to the setup requirement of ``out_ready`` at ss_100C_1v60 at one ``xor2_1``. The model also lumps an output's wire capacitance with its load, which added up to 0.08 ns there.
 
-On the views that run ``handoff-6`` wrote from the database of ``route-22`` with the hand-off scripts of commit 08ffecb, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is on the clock-to-output delay of ``out_data[42]``, 0.077 ns at ss_100C_1v60 and 0.046 ns at tt_025C_1v80, and of ``out_data[19]``, 0.034 ns at ff_n40C_1v95. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
+On the views that run ``handoff-7`` wrote from the database of ``route-23`` with the hand-off scripts of commit 979a93a, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is 0.095 ns at ss_100C_1v60, on the setup requirement of ``out_ready``. At tt_025C_1v80 it is 0.047 ns, on the clock-to-output delay of ``out_data[16]``, and at ff_n40C_1v95 0.034 ns, on that of ``out_data[19]``. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
 
-``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-6`` it caught all 6 spoiled views.
+``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-7`` it caught all 6 spoiled views.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-6`` that is 1.342 ns at ss_100C_1v60, 0.473 ns at tt_025C_1v80 and 0.305 ns at ff_n40C_1v95, each on ``hrdata[8]``. Check hold on those paths with the netlist and SPEF, or keep that margin.
+* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-7`` that is 1.350 ns at ss_100C_1v60 (``hrdata[29]``), 0.486 ns at tt_025C_1v80 and 0.317 ns at ff_n40C_1v95 (both ``hrdata[18]``). Check hold on those paths with the netlist and SPEF, or keep that margin.
 * Models written with release 1.0's scripts (commit 8bcc0cf) are up to 22.5 ps optimistic on the hold requirements of ``hsel``, ``htrans[1]``, ``in_last`` and ``in_valid`` at ss_100C_1v60 and tt_025C_1v80. Build the views with commit d10a81c or later.
 * There is no timing model of shift mode. Time scan shift with the netlist, the SPEF and ``ldpc_decoder_shift.sdc``.
 * ``write_timing_model`` writes ``VDD`` and ``VSS`` into the models as input pins without arcs. Leave them unconnected in a timing netlist.
 * Common clock pessimism removal, which the block's own checks apply, is not in the model.
-* The views come from the database of ``route-22``, on which sign-off passes and the project's clock and trunk reports fail. The README lists what is open.
+* The views come from the database of ``route-23``, on which sign-off passes and the project's clock and trunk reports fail. The README lists what is open.
 
 Grade script and trunk report
 -----------------------------
@@ -378,10 +380,10 @@ Each file opens with a comment that names its source and its changes. The script
 
 The clock tree's 0.5 ns limit is not in these views. The constraints set it, and ``make clock-report`` measures it.
 
-``scripts/trunk_report.py`` reports the clock trunk wiring of a routed database. It walks ``core_clk`` and ``hclk`` from their ports through every clock buffer, inverter and clock gate, and keeps each net that drives one as a trunk net. It then reads every wire of those nets and fails when a net lacks the ``CLOCK_TRUNK`` rule or is not routed, or when a wire lies outside met3 and met4 at the rule's width and is more than 1.5 um from a pin of its net. It prints the trunk length and widths on each layer and ends with PASS or FAIL. Run it in OpenROAD's Python on the final database:
+``scripts/trunk_report.py`` reports the clock trunk wiring of a routed database. It walks ``core_clk`` and ``hclk`` from their ports through every clock buffer, inverter and clock gate, and keeps each net that drives one as a trunk net. It then reads every wire of those nets and fails when a net lacks the ``CLOCK_TRUNK`` rule or is not routed, or when a wire lies off met3 and met4 or below the rule's width anywhere beyond 1.5 um from a pin of its net. Only the part of such a wire within 1.5 um of a pin counts as pin access. It also measures the spacing from every met3 and met4 trunk wire to the wires, vias and special wires of other nets on its layer, and fails on any gap below the rule's 0.6 um that is not beside pin access. Cell and macro pins and obstructions are not measured. It lists the trunk wires by layer and width with their length, the length beyond pin access and the nearest other net, counts the problems of each kind, and ends with PASS or FAIL. It fails as well when the database, a clock port or the rule is missing. Run it in OpenROAD's Python on the final database:
 
 .. code-block:: shell
 
    make trunk-report
 
-which runs ``openroad -python scripts/trunk_report.py --odb build/flow/results/sky130hd/ldpc_decoder/base/6_final.odb`` and keeps its output in ``build/reports/trunk.log``.
+which runs ``openroad -python scripts/trunk_report.py --odb build/flow/results/sky130hd/ldpc_decoder/base/6_final.odb``, keeps its output in ``build/reports/trunk.log`` and exits with the script's status. ``make trunk-report-cases`` runs it on five small generated databases, one good and four with a single fault each.
