@@ -156,7 +156,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - Bit 0, ``config_pending``: high from every write to ``CONFIG``, of any size and value, and from the resend after either reset, until that configuration has landed in the decoder's shadow copy. It reads 1 after ``hresetn``, and it does not rise while ``core_rst_n`` alone is asserted.
+     - Bit 0, ``config_pending``: high from every write to ``CONFIG``, of any size and value, and from the resend after either reset, until that configuration has landed in the decoder's shadow copy. It reads 1 after ``hresetn``, and ``core_rst_n`` alone does not raise it.
    * - 0x010
      - ``SECTORS``
      - RO
