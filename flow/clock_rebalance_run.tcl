@@ -28,4 +28,6 @@ rebalance_clocks 3
 repair_antennas -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 source $flow_scripts/supplies.tcl
+source $flow_scripts/clock_detours.tcl
+report_clock_detours rebalance
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

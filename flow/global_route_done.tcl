@@ -17,3 +17,7 @@ check_placement -verbose
 # of six minutes, for over an hour. The global route keeps clock nets on met3 and met4 where met3
 # has room, and the detailed router widens and spaces the trunk nets by the rule.
 source $flow_scripts/trunk_rule.tcl
+
+# Report the clock trunk nets that the global route took the long way
+source $flow_scripts/clock_detours.tcl
+report_clock_detours "global route"
