@@ -57,8 +57,14 @@ proc route_held_nets {driver_names} {
     }
     lappend held [$output getNet]
   }
+  if {[info exists ::env(CLOCK_HELD_DETOURS)] && $::env(CLOCK_HELD_DETOURS)} {
+    foreach net [detoured_nets] {
+      if {[lsearch -exact $held $net] < 0} {
+        lappend held $net
+      }
+    }
+  }
   hold_nets $held
-  set ::held_routed_here 1
 }
 
 # Route the given nets alone on met3 and met4 under the trunk rule and hold them
@@ -136,44 +142,33 @@ proc hold_nets {held} {
   load_held_nets
 }
 
-# Hold the clock nets that a trial global route takes the long way
-# A clock net is routed among the signals on met3 and met4 alone, where a signal may also take
-# met1 and met2, so where a channel's met3 is full the global router sends the clock net round a
-# macro rather than through. clock_branch_4_1_net, whose level-one buffers lie west, north and south of
-# the channel memory C0, went round C0's east end and back along the 50 um strip at the north
-# edge, which C0's write port fills: 2,678 um of route over loads that a 1,371 um spanning tree
-# joins, and 0.9 ns of slew at ss (route-18, route-20, route-23). Each pass here routes every net,
-# holds every clock net that can be held and is routed beyond CLOCK_DETOUR_RATIO times its spanning
-# tree plus CLOCK_DETOUR_MARGIN um, as the spine nets are held, and routes again, since the held
-# nets move the signals. The flow's global route then routes the rest round them.
-proc hold_detoured_nets {} {
+# Clock nets that a trial global route takes the long way
+# The global router gives a clock net met3 and met4 alone, where a signal may also take met1 and
+# met2, so where a channel's met3 is full it can send a clock net round a macro rather than
+# through. A trial global route of every net finds each clock net that can be held and is routed
+# beyond CLOCK_DETOUR_RATIO times a spanning tree over its pins plus CLOCK_DETOUR_MARGIN um, and
+# these are held with the spine nets in one hold. The detailed router keeps the design that its
+# first call in a session loaded, so a second hold in the same session stops on DRT-0218.
+proc detoured_nets {} {
   source [file join $::held_route_dir clock_detours.tcl]
   set block [ord::get_db_block]
   set ratio [clock_detour_setting CLOCK_DETOUR_RATIO 1.25]
   set margin [clock_detour_setting CLOCK_DETOUR_MARGIN 50]
-  set passes [clock_detour_setting CLOCK_DETOUR_PASSES 3]
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    suppress_message EST 26
-    global_route -congestion_iterations 30 -allow_congestion
-    set detours [clock_detours [clock_detour_candidates] $ratio $margin]
-    set held {}
-    foreach detour $detours {
-      lassign $detour net spanning route
-      puts [format "Held routes: pass %d, %s routed %.0f um over a %.0f um spanning tree" \
-        $pass [$net getName] $route $spanning]
-      lappend held $net
-    }
-    report_clock_detours "trial $pass"
-    foreach net [$block getNets] {
-      $net clearGuides
-    }
-    if {[llength $held] == 0} {
-      puts "Held routes: pass $pass, no clock net to hold for its detour"
-      return
-    }
-    hold_nets $held
+  suppress_message EST 26
+  global_route -congestion_iterations 30 -allow_congestion
+  report_clock_detours trial
+  set nets {}
+  foreach detour [clock_detours [clock_detour_candidates] $ratio $margin] {
+    lassign $detour net spanning route
+    puts [format "Held routes: %s held for its detour, %.0f um of trial route over a %.0f um spanning tree" \
+      [$net getName] $route $spanning]
+    lappend nets $net
   }
-  puts "Held routes: $passes passes held detoured nets; the flow's global route follows"
+  grt::clear_route_guides
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  return $nets
 }
 
 # Keep the held nets' own wiring apart from their nets until release

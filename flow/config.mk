@@ -152,16 +152,14 @@ export TRUNK_ROUTE_FIRST ?= 0
 # the layers to it. Holding core_clk's spines alone cost hclk's spine its met3 room (a1), so both
 # clocks' are held (a2). An empty list holds none.
 export CLOCK_HELD_DRIVERS ?= clock_root clock_spine_1 clock_spine_2 bus_clock_root bus_clock_spine_1 bus_clock_spine_2
-# Hold every other clock trunk net that a trial global route takes beyond 1.25 times a spanning
-# tree over its pins plus 50 um, in up to three passes (flow/clock_held_route.tcl,
-# hold_detoured_nets). Tap nets, balancing stages' nets, clock gates' nets and nets that feed an
-# SRAM clock pin are left to the routers, since the rebalance edits them. On route-23 the global
-# router took clock_branch_4_1_net round the channel memory C0 (2,645 um against 1,371 um), which
-# left nine tree pins over 0.5 ns at ss and made that branch the latest, the rebalance's target.
+# Hold with them every other clock trunk net that a trial global route takes beyond 1.25 times a
+# spanning tree over its pins plus 50 um (flow/clock_held_route.tcl, detoured_nets). Tap nets,
+# balancing stages' nets, clock gates' nets and nets that feed an SRAM clock pin are left to the
+# routers, since the rebalance edits them. A clock net that the global router sends round a macro
+# carries the slew of twice its length and, being the latest branch, sets the rebalance's target.
 export CLOCK_HELD_DETOURS ?= 1
 export CLOCK_DETOUR_RATIO ?= 1.25
 export CLOCK_DETOUR_MARGIN ?= 50
-export CLOCK_DETOUR_PASSES ?= 3
 # Balance the clock branches again on global-route parasitics, in a session of its own between
 # global and detailed routing (flow/clock_rebalance_run.tcl, Makefile grt-rebalance). With the held
 # spines, the routed probe xb read core_clk at 4.254 ns and 0.752 ns with no tree pin over 0.5 ns

@@ -36,10 +36,6 @@ set_routing_layers -signal met1-met4
 if {[info exists ::env(CLOCK_HELD_DRIVERS)] && [llength $::env(CLOCK_HELD_DRIVERS)] > 0} {
   source $flow_scripts/clock_held_route.tcl
   route_held_nets $::env(CLOCK_HELD_DRIVERS)
-  if {[info exists ::held_routed_here] && [info exists ::env(CLOCK_HELD_DETOURS)] && \
-        $::env(CLOCK_HELD_DETOURS)} {
-    hold_detoured_nets
-  }
 }
 
 # Route the clock trunk first and keep it, where the flow asks for it
