@@ -15,8 +15,9 @@ set local_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 # Split items {x y payload} into parts of at most cap items, halving along the wider side
 # A part whose bounding box is wider and taller together than span (in database units) is
-# halved too, down to one item.
-proc local_bisect {items cap {span 0}} {
+# halved too, down to one item, and so is a part that lies on both sides of one of the given
+# macro boxes.
+proc local_bisect {items cap {span 0} {macros {}}} {
   set count [llength $items]
   if {$count == 0} {
     return {}
@@ -25,23 +26,64 @@ proc local_bisect {items cap {span 0}} {
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $cap && ($span <= 0 || $count == 1 || $width + $height <= $span)} {
+  if {$count <= $cap && ($count == 1 || (($span <= 0 || $width + $height <= $span) && \
+        ![local_straddles $items $macros]))} {
     return [list $items]
   }
   set parts [expr {max(($count + $cap - 1) / $cap, 2)}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
   set first [expr {int(round($count * double($parts / 2) / $parts))}]
-  return [concat [local_bisect [lrange $sorted 0 [expr {$first - 1}]] $cap $span] \
-            [local_bisect [lrange $sorted $first end] $cap $span]]
+  return [concat [local_bisect [lrange $sorted 0 [expr {$first - 1}]] $cap $span $macros] \
+            [local_bisect [lrange $sorted $first end] $cap $span $macros]]
+}
+
+# Whether items lie on both sides of a macro box {xmin ymin xmax ymax}: some below it and some
+# above it within its width, or some left of it and some right of it within its height, so that
+# a net joining them runs round the macro
+proc local_straddles {items macros} {
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    set below 0
+    set above 0
+    set left 0
+    set right 0
+    foreach item $items {
+      lassign $item x y
+      if {$x > $x0 && $x < $x1} {
+        if {$y < $y0} {set below 1}
+        if {$y > $y1} {set above 1}
+      }
+      if {$y > $y0 && $y < $y1} {
+        if {$x < $x0} {set left 1}
+        if {$x > $x1} {set right 1}
+      }
+    }
+    if {($below && $above) || ($left && $right)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Boxes of the block's macros, {xmin ymin xmax ymax} in database units
+proc local_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
 }
 
 # Hang each part of the items on a clkbuf_16 at its centre, and return the buffers' inputs
-proc local_level {items cap prefix {span 0}} {
+proc local_level {items cap prefix {span 0} {macros {}}} {
   global local_master
   set block [ord::get_db_block]
   set inputs {}
   set index 0
-  foreach part [local_bisect $items $cap $span] {
+  foreach part [local_bisect $items $cap $span $macros] {
     set x 0.0
     set y 0.0
     foreach item $part {
@@ -90,12 +132,24 @@ proc local_tree {net_name} {
   if {[info exists ::env(CLOCK_LEVEL_SPAN)]} {
     set level_span [expr {$::env(CLOCK_LEVEL_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   }
+  # Keep each level's buffers on one side of every macro where that still halves the level
+  # (CLOCK_LEVEL_MACROS): a level net with loads on both sides of a channel memory is routed round
+  # its end.
+  set level_macros {}
+  if {[info exists ::env(CLOCK_LEVEL_MACROS)] && $::env(CLOCK_LEVEL_MACROS)} {
+    set level_macros [local_macro_boxes]
+  }
   while {[llength $items] > $local_upper_fanout} {
     set span $level_span
     if {$span > 0 && 2 * [llength [local_bisect $items $local_upper_fanout $span]] > [llength $items]} {
       set span 0
     }
-    set items [local_level $items $local_upper_fanout clock_local_${stem}_level$levels $span]
+    set macros $level_macros
+    if {[llength $macros] > 0 && \
+          2 * [llength [local_bisect $items $local_upper_fanout $span $macros]] > [llength $items]} {
+      set macros {}
+    }
+    set items [local_level $items $local_upper_fanout clock_local_${stem}_level$levels $span $macros]
     incr levels
   }
   set driver [[$net getFirstOutput] getInst]

@@ -125,6 +125,10 @@ export CLOCK_GROUP_SINKS ?= 200
 export CLOCK_LEAF_SINKS ?= 12
 export CLOCK_LEAF_SPAN ?= 60
 export CLOCK_UPPER_FANOUT ?= 8
+# Keep each level above the leaves on one side of every macro, where that still halves the level
+# (flow/clock_local_tree.tcl, local_straddles): a level buffer whose loads lie below and above a
+# channel memory drives a net that is routed round the memory's end.
+export CLOCK_LEVEL_MACROS ?= 1
 # Registers that take an early clock (flow/clock_early.tcl), none now. Release 1.2 clocked the read
 # row registers 0.5 ns early for the syndrome array's read paths; the array's own copies of the
 # read rows meet those paths without it (x1, runs/read_port.rst).
