@@ -263,7 +263,8 @@ proc rebalance_before {a b} {
 
 # One round: read every end, set each clock's target, move stages. Returns the number of changes.
 # With apply 0 it only reports.
-# By default (release 1.4) each end is aimed at its latest register alone. With
+# By default each end is aimed at its latest register alone, late first (CLOCK_REBALANCE_LATE) or
+# by release 1.4's rule of the nearest number of stages. With
 # CLOCK_REBALANCE_WINDOW set, each end is placed by its earliest register as well as its latest:
 # its stages are chosen so that its latest register lies at most the tolerance after the clock's
 # target and its earliest at most the window before it. Aimed at the latest register alone, a branch stayed
@@ -282,16 +283,22 @@ proc rebalance_round {round apply} {
   set ends [rebalance_ends]
   set rows {}
   set target [dict create]
+  set all_delays {}
   foreach end $ends {
     lassign $end clock chain iterm
     set latency [rebalance_end_latency $end]
     set earliest [expr {$window eq "" ? $latency : [rebalance_end_earliest $end]}]
     set delays [rebalance_stage_delays $end]
+    lappend all_delays {*}$delays
     set bare [expr {$latency - [tcl::mathop::+ 0.0 {*}$delays]}]
     lappend rows [list $end $latency $earliest $delays $bare]
     if {$clock ne "sram" && (![dict exists $target $clock] || $bare > [dict get $target $clock])} {
       dict set target $clock $bare
     }
+  }
+  set late_first [expr {[info exists ::env(CLOCK_REBALANCE_LATE)] && $::env(CLOCK_REBALANCE_LATE)}]
+  if {$late_first && $window eq "" && [llength $all_delays] > 0} {
+    set stage_ns [expr {[tcl::mathop::+ 0.0 {*}$all_delays] / [llength $all_delays]}]
   }
   foreach clock {core_clk hclk} {
     if {![dict exists $target $clock]} {
@@ -299,9 +306,9 @@ proc rebalance_round {round apply} {
     }
   }
   dict set target sram [dict get $target core_clk]
-  puts [format "Clock rebalance round %s: %d ends, target core_clk %.3f ns, hclk %.3f ns, window %s" \
+  puts [format "Clock rebalance round %s: %d ends, target core_clk %.3f ns, hclk %.3f ns, window %s, stage %.3f ns%s" \
           $round [llength $ends] [dict get $target core_clk] [dict get $target hclk] \
-          [expr {$window eq "" ? "none" : "$window ns"}]]
+          [expr {$window eq "" ? "none" : "$window ns"}] $stage_ns [expr {$late_first ? ", late first" : ""}]]
   set changes 0
   foreach row $rows {
     lassign $row end latency earliest delays bare
@@ -318,7 +325,25 @@ proc rebalance_round {round apply} {
       lappend choices [list 0 $a [expr {$a * $stage_ns}]]
     }
     set best ""
-    if {$window eq ""} {
+    if {$window eq "" && $late_first} {
+      # Late first (CLOCK_REBALANCE_LATE): take off the fewest stages from the driver end that
+      # bring the latest register within the tolerance after the target, or put on the most whole
+      # stages, at the round's mean stage delay, that keep it there
+      set excess [expr {$latency - $goal}]
+      set remove 0
+      set add 0
+      if {$excess > $tolerance} {
+        set saved 0.0
+        for {set i [expr {[llength $delays] - 1}]} {$i >= 0 && $excess - $saved > $tolerance} {incr i -1} {
+          set saved [expr {$saved + [lindex $delays $i]}]
+          incr remove
+        }
+      } else {
+        set add [expr {int(floor(($tolerance - $excess) / $stage_ns))}]
+      }
+      set best [list {} $remove $add]
+      set choices {}
+    } elseif {$window eq ""} {
       # Release 1.4's rule: take off as many stages from the driver end as bring the latest register
       # nearest the target, or put on whole stages when it is over half a stage early
       set excess [expr {$latency - $goal}]

@@ -126,9 +126,11 @@ export CLOCK_LEAF_SINKS ?= 12
 export CLOCK_LEAF_SPAN ?= 60
 export CLOCK_UPPER_FANOUT ?= 8
 # Keep each level above the leaves on one side of every macro, where that still halves the level
-# (flow/clock_local_tree.tcl, local_straddles): a level buffer whose loads lie below and above a
-# channel memory drives a net that is routed round the memory's end.
-export CLOCK_LEVEL_MACROS ?= 1
+# (flow/clock_local_tree.tcl, local_straddles). Off: it split the level nets of u_output's
+# gate_6_0 below and above channel memory C0, but the parts' buffers loaded the gate and the
+# levels above them more, and the branch read 4.446 ns at global route against 4.084 ns
+# (route-25, runs/clock_tree.rst, Thirteenth pass).
+export CLOCK_LEVEL_MACROS ?= 0
 # Registers that take an early clock (flow/clock_early.tcl), none now. Release 1.2 clocked the read
 # row registers 0.5 ns early for the syndrome array's read paths; the array's own copies of the
 # read rows meet those paths without it (x1, runs/read_port.rst).
@@ -169,6 +171,13 @@ export CLOCK_DETOUR_MARGIN ?= 50
 # spines, the routed probe xb read core_clk at 4.254 ns and 0.752 ns with no tree pin over 0.5 ns
 # at ss, against 4.998 ns, 1.008 ns and 17 pins on route-20 (runs/clock_tree.rst, Tenth pass).
 export CLOCK_REBALANCE ?= 1
+# Aim each branch late first (flow/clock_rebalance.tcl): take off the fewest stages that bring its
+# latest register within 0.12 ns after the target, and put on only as many stages, at the round's
+# mean stage delay, as keep it there. The rule of release 1.4 takes the number of stages nearest
+# the target and counts 0.27 ns a stage, where a clkbuf_8 stage reads 0.36 to 0.46 ns at global
+# route, so that ends stood up to half a stage after the target and the latest path carried two
+# balancing stages.
+export CLOCK_REBALANCE_LATE ?= 1
 # The skew attempt of the Eleventh pass (runs/clock_tree.rst), off by default: the held nets loaded
 # at their routed 0.158 fF/um, each branch placed by its earliest register too, six rounds, and
 # core_clk's early leaves delayed. The probe p3 reached its tree with the values below in three
