@@ -133,6 +133,19 @@ proc hold_nets {held} {
       $name {*}$counts]
   }
   file delete $def_file
+
+  # Keep the held nets' cells where the held wiring reaches their pins until release
+  # Legalization after the stages that later repairs and the clock rebalance put in would
+  # otherwise move them off the ends of the held wiring, which the router does not move.
+  foreach net $held {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        odb::dbIntProperty_create $inst held_locked 1
+      }
+    }
+  }
   if {![info exists ::held_nets]} {
     set ::held_nets {}
   }
@@ -218,6 +231,13 @@ proc load_held_nets {} {
 # Drop the special copies and return the held nets to the routed netlist
 proc release_held_routes {} {
   set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set locked [odb::dbIntProperty_find $inst held_locked]
+    if {$locked ne "NULL"} {
+      $inst setPlacementStatus PLACED
+      odb::dbProperty_destroy $locked
+    }
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     foreach swire [$net getSWires] {
