@@ -173,11 +173,12 @@ export CLOCK_DETOUR_MARGIN ?= 50
 export CLOCK_REBALANCE ?= 1
 # Aim each branch late first (flow/clock_rebalance.tcl): take off the fewest stages that bring its
 # latest register within 0.12 ns after the target, and put on only as many stages, at the round's
-# mean stage delay, as keep it there. The rule of release 1.4 takes the number of stages nearest
-# the target and counts 0.27 ns a stage, where a clkbuf_8 stage reads 0.36 to 0.46 ns at global
-# route, so that ends stood up to half a stage after the target and the latest path carried two
-# balancing stages.
-export CLOCK_REBALANCE_LATE ?= 1
+# mean stage delay, as keep it there. Off: the stages that it put on in the last round took 0.30
+# to 0.56 ns against the mean's 0.33 ns, and the branch readings moved by up to 0.15 ns between
+# rounds with no stage changed, so core_clk read 4.369 ns and 0.850 ns at global route against
+# 4.257 ns and 0.738 ns with release 1.4's rule of the nearest number of stages (probeA2 and
+# probeA, runs/clock_tree.rst, Thirteenth pass).
+export CLOCK_REBALANCE_LATE ?= 0
 # The skew attempt of the Eleventh pass (runs/clock_tree.rst), off by default: the held nets loaded
 # at their routed 0.158 fF/um, each branch placed by its earliest register too, six rounds, and
 # core_clk's early leaves delayed. The probe p3 reached its tree with the values below in three
