@@ -163,12 +163,9 @@ export CLOCK_HELD_DRIVERS ?= clock_root clock_spine_1 clock_spine_2 bus_clock_ro
 # balancing stages' nets, clock gates' nets and nets that feed an SRAM clock pin are left to the
 # routers, since the rebalance edits them. A clock net that the global router sends round a macro
 # carries the slew of twice its length and, being the latest branch, sets the rebalance's target.
-# Off: route-28, with the detoured nets held, met the clock-tree slew but failed sign-off's antenna
-# check on clock_branch_4_1_net and bus_clock_root_net, which the detailed-route stage's antenna
-# rounds pass over while they are special wiring, and one signal net's slew. A repair of the held
-# nets' antennas inside the hold stopped the global-route stage's pin access on DRT-0300 (probeA3),
-# so held nets still get none (runs/clock_tree.rst, Thirteenth pass).
-export CLOCK_HELD_DETOURS ?= 0
+# Their antennas, with those of every held net, are checked and repaired once they are released,
+# at the end of the detailed-route stage (flow/detail_route_done.tcl).
+export CLOCK_HELD_DETOURS ?= 1
 export CLOCK_DETOUR_RATIO ?= 1.25
 export CLOCK_DETOUR_MARGIN ?= 50
 # Balance the clock branches again on global-route parasitics, in a session of its own between

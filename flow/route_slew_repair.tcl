@@ -63,6 +63,19 @@ if {![info exists ::env(ROUTE_SLEW_REPAIR)] || $::env(ROUTE_SLEW_REPAIR)} {
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_worst_slack -max
   report_worst_slack -min
+
+  # Repair slew and capacitance once more, on the nets that the timing repair's buffer removal
+  # joined
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file \
+    $::env(REPORTS_DIR)/congestion_route_slew_repair_final.rpt
+  estimate_parasitics -global_routing
+  puts [format "Route slew repair: %d slew and %d capacitance violations after the last slew repair" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_worst_slack -max
+  report_worst_slack -min
   repair_antennas -iterations 5 -ratio_margin 30 -diode_only
   check_placement -verbose
   source $flow_scripts/supplies.tcl
