@@ -203,13 +203,8 @@ proc stash_held_wires {} {
 }
 
 # Load the held nets with their wire for a stage's repairs
-# The global route's estimates leave special nets out, so their wire is set as a lumped load.
-# It was 0.111 fF/um, what extraction gave a held spine net routed alone on met3. Routed among the
-# rest, the six held nets of route-21 extract at 0.125 to 0.190 fF/um at ss (0.158 over their
-# 8,251 um): the load read 0.10 pF light on each core spine net, and the taps behind the second
-# spine stage arrived 0.29 to 0.34 ns later at sign-off than the rebalance had read, where column
-# 0's taps moved 0.03 ns (runs/clock_tree.rst, Eleventh pass). CLOCK_HELD_WIRE_CAP sets it in
-# pF/um: 1.11e-4 by default, as in release 1.4, and 1.58e-4 in the skew attempt p3.
+# The global route's estimates leave special nets out, so their wire is set as a lumped load of
+# CLOCK_HELD_WIRE_CAP pF per um of held wire (flow/config.mk), or 1.11e-4 where that is not set.
 proc load_held_nets {} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue

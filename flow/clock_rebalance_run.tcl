@@ -22,6 +22,26 @@ source $flow_scripts/route_setup.tcl
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 pin_access
+
+# Read the clock trunk nets' wire at its routed capacitance
+# The slow corner's met3 and met4 capacitance is scaled by CLOCK_TRUNK_CAP_SCALE (flow/config.mk)
+# for every net in this session, which reads only clock arrivals. Clock nets have met3 and met4
+# alone at global route; a register's own clock net, not under the trunk rule, is read light by the
+# same share, on a wire of tens of um.
+if {[info exists ::env(CLOCK_TRUNK_CAP_SCALE)] && $::env(CLOCK_TRUNK_CAP_SCALE) ne ""} {
+  rename set_layer_rc flow_set_layer_rc
+  proc set_layer_rc {args} {
+    set index [lsearch -exact $args -capacitance]
+    if {[lsearch -exact $args slow] >= 0 && [lsearch -regexp $args {^met[34]$}] >= 0 && $index >= 0} {
+      lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $::env(CLOCK_TRUNK_CAP_SCALE)}]
+      puts "Clock rebalance: set_layer_rc $args"
+    }
+    flow_set_layer_rc {*}$args
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  rename set_layer_rc {}
+  rename flow_set_layer_rc set_layer_rc
+}
 estimate_parasitics -global_routing
 source $flow_scripts/clock_rebalance.tcl
 rebalance_clocks 3

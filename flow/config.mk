@@ -181,12 +181,21 @@ export CLOCK_REBALANCE ?= 1
 # 4.257 ns and 0.738 ns with release 1.4's rule of the nearest number of stages (probeA2 and
 # probeA, runs/clock_tree.rst, Thirteenth pass).
 export CLOCK_REBALANCE_LATE ?= 0
-# The skew attempt of the Eleventh pass (runs/clock_tree.rst), off by default: the held nets loaded
-# at their routed 0.158 fF/um, each branch placed by its earliest register too, six rounds, and
-# core_clk's early leaves delayed. The probe p3 reached its tree with the values below in three
-# rebalance sessions, not in one, and met 0.6 ns of skew at ss (0.522 ns with the probe
-# extraction), but gave back one signal net's slew and 242 trunk wires, so it is not the default.
-export CLOCK_HELD_WIRE_CAP ?=
+# Wire load of a held net in the global-route and detailed-route stages, in pF per um of its held
+# wire (flow/clock_held_route.tcl, load_held_nets): the mean over the eight held nets of route-28's
+# layout, 0.156 fF/um at ss (runs/clock_tree.rst, Fourteenth pass).
+export CLOCK_HELD_WIRE_CAP ?= 1.56e-4
+# Capacitance of the clock trunk nets in the rebalance's session, as a share of the slow corner's
+# met3 and met4 values (flow/clock_rebalance_run.tcl). Those values fit signal wire of minimum
+# width and spacing; the trunk nets, routed under the trunk rule, extract at 0.765 of their
+# global-route estimate at ss, the total over route-28's 485 trunk nets that are not held
+# (runs/clock_tree.rst, Fourteenth pass).
+export CLOCK_TRUNK_CAP_SCALE ?= 0.765
+# The skew attempt of the Eleventh pass (runs/clock_tree.rst), off by default: each branch placed
+# by its earliest register too, six rounds, and core_clk's early leaves delayed, with the held nets
+# loaded at 0.158 fF/um. The probe p3 reached its tree with the values below in three rebalance
+# sessions, not in one, and met 0.6 ns of skew at ss (0.522 ns with the probe extraction), but
+# gave back one signal net's slew and 242 trunk wires, so it is not the default.
 export CLOCK_REBALANCE_WINDOW ?=
 export CLOCK_LEAF_WINDOW ?=
 # p3: CLOCK_HELD_WIRE_CAP=1.58e-4 CLOCK_REBALANCE_WINDOW=0.40 CLOCK_REBALANCE_ROUNDS=6 CLOCK_LEAF_WINDOW=0.45
