@@ -277,6 +277,8 @@ proc rebalance_before {a b} {
 proc rebalance_round {round apply} {
   set stage_ns 0.27
   set tolerance 0.12
+  set aim [expr {[info exists ::env(CLOCK_REBALANCE_AIM)] && $::env(CLOCK_REBALANCE_AIM) ne "" ? \
+                   $::env(CLOCK_REBALANCE_AIM) : 0.10}]
   set window [rebalance_window]
   # Time the design first: reading an arrival before the timing graph is built stops the session
   report_worst_slack -max
@@ -344,9 +346,12 @@ proc rebalance_round {round apply} {
       set best [list {} $remove $add]
       set choices {}
     } elseif {$window eq ""} {
-      # Release 1.4's rule: take off as many stages from the driver end as bring the latest register
-      # nearest the target, or put on whole stages when it is over half a stage early
-      set excess [expr {$latency - $goal}]
+      # Nearest whole stages: take off as many stages from the driver end as bring the latest
+      # register nearest a goal CLOCK_REBALANCE_AIM before the target, or put on whole stages when it
+      # is over half a stage early of that goal. A stage takes about 0.3 ns, so an end can be left up
+      # to half a stage after its goal; aimed 0.1 ns early, none is left more than about 0.05 ns
+      # after the target, the latest bare branch, which keeps no stage to take off.
+      set excess [expr {$latency - $goal + $aim}]
       set remove 0
       set add 0
       if {$excess > $tolerance} {
