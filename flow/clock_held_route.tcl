@@ -255,6 +255,7 @@ proc release_held_routes {} {
       error "held routes: [$net getName] lost its wiring"
     }
     set_load 0 [get_nets [$net getName]]
+    odb::dbIntProperty_create $net held_released 1
     puts "Held routes: [$net getName] released"
   }
 }
