@@ -163,8 +163,9 @@ export CLOCK_HELD_DRIVERS ?= clock_root clock_spine_1 clock_spine_2 bus_clock_ro
 # balancing stages' nets, clock gates' nets and nets that feed an SRAM clock pin are left to the
 # routers, since the rebalance edits them. A clock net that the global router sends round a macro
 # carries the slew of twice its length and, being the latest branch, sets the rebalance's target.
-# Their antennas, with those of every held net, are checked and repaired once they are released,
-# at the end of the detailed-route stage (flow/detail_route_done.tcl).
+# No antenna repair reaches a held net: the detailed-route stage's rounds run while it is special
+# wiring, and it is released after them (flow/detail_route_done.tcl). Sign-off's antenna check
+# reads it.
 export CLOCK_HELD_DETOURS ?= 1
 export CLOCK_DETOUR_RATIO ?= 1.25
 export CLOCK_DETOUR_MARGIN ?= 50

@@ -32,8 +32,11 @@ if {![info exists ::env(ROUTE_SLEW_REPAIR)] || $::env(ROUTE_SLEW_REPAIR)} {
   report_worst_slack -max
   report_worst_slack -min
 
-  # Repair the timing that the new buffers took, as the global-route stage does after its own
+  # Repair the timing that the new buffers took, as the global-route stage does after its own,
+  # and then slew and capacitance once more, on the nets that the timing repair's buffer removal
+  # joined
   repair_timing_helper
+  repair_design_helper
   global_route -start_incremental
 
   # Drive every SRAM input with a buf_4 at least
@@ -59,23 +62,11 @@ if {![info exists ::env(ROUTE_SLEW_REPAIR)] || $::env(ROUTE_SLEW_REPAIR)} {
   global_route -end_incremental -congestion_report_file \
     $::env(REPORTS_DIR)/congestion_route_timing_repair.rpt
   estimate_parasitics -global_routing
-  puts [format "Route slew repair: %d slew and %d capacitance violations after timing repair" \
+  puts [format "Route slew repair: %d slew and %d capacitance violations after the last repairs" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_worst_slack -max
   report_worst_slack -min
 
-  # Repair slew and capacitance once more, on the nets that the timing repair's buffer removal
-  # joined
-  repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file \
-    $::env(REPORTS_DIR)/congestion_route_slew_repair_final.rpt
-  estimate_parasitics -global_routing
-  puts [format "Route slew repair: %d slew and %d capacitance violations after the last slew repair" \
-          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  report_worst_slack -max
-  report_worst_slack -min
   repair_antennas -iterations 5 -ratio_margin 30 -diode_only
   check_placement -verbose
   source $flow_scripts/supplies.tcl
