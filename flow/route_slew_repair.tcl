@@ -94,3 +94,9 @@ if {[info procs flow_repair_antennas] eq ""} {
     return $result
   }
 }
+
+# Give the clock trunk nets' met1 and met2 runs in the guides to met3 and met4
+# This comes after every incremental route of the stage's repairs and antenna round, so that the
+# detailed router reads the lifted guides (flow/trunk_layers.tcl).
+source $flow_scripts/trunk_layers.tcl
+lift_trunk_guides "before detailed routing"
