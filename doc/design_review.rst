@@ -310,8 +310,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Y5
      - The run excerpts in ``runs/`` were stale: the clock and trunk reports from ``signoff-9`` (release 1.0), the verdict from the rerun ``signoff-14``, the worst setup path from ``signoff-13``.
      - medium
-     - Fixed. ``runs/clock_report.txt``, ``runs/trunk_report.txt``, ``runs/signoff_verdict.txt`` and ``runs/worst_setup.txt`` are taken from ``route-22`` and ``signoff-17``, and each names that run in its first line.
-     - ``route-22``, ``signoff-17``.
+     - Fixed. ``runs/clock_report.txt``, ``runs/trunk_report.txt``, ``runs/signoff_verdict.txt`` and ``runs/worst_setup.txt`` are taken from the release's layout run and its sign-off run (release 1.6: ``route-29`` and ``signoff-23``), and each names that run in its first line.
+     - ``route-29``, ``signoff-23``.
    * - Y6
      - The open items were hard to read: each pending row ran to 1,000 to 1,800 characters with every attempt inline, and the README's status was three paragraphs of history.
      - low

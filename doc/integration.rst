@@ -3,14 +3,14 @@ Integration notes
 
 The decoder is a hard block of 4,140.0 um by 1,191.36 um with eight SRAM macros inside. The controller places it twice, once per NAND channel. Each instance takes sectors from its channel interface at the north edge and hands corrected data to the buffer manager at the south edge. It is configured over AHB-Lite from the west end, where its clocks, resets and scan ports also enter. Both instances are the same block, so everything below applies to each of them.
 
-Sign-off passes on the database of release 1.5, but the project's own clock and trunk reports still fail (see the end). Release 1.5 is tag ``v1.5``. Its flow, RTL and constraints are those of commit 979a93a, and its recorded figures those of commit 4a1c491. Its layout, run ``route-23``, is a clean ``make signoff`` of commit 979a93a, and ``signoff-19`` is its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-23`` and from the outputs of ``signoff-19``. The project's own layout checks of ``route-23`` read the parasitics of ``signoff-18``, the sign-off inside that ``make signoff``, which are the same as ``signoff-19``'s. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
+Sign-off passes on the database of release 1.6, but the project's own clock and trunk reports still fail (see the end). Release 1.6 is tag ``v1.6``. Its flow, RTL and constraints are those of commit 7ef3532, and its recorded figures those of commit d250ea6. Its layout, run ``route-29``, is a ``make signoff`` of commit 7ef3532 in a clean checkout, and ``signoff-23`` is its sign-off run, both named in the table of runs. Every layout figure below is read from the routed database of ``route-29`` and from the outputs of ``signoff-23``, and the project's own layout checks of ``route-29`` read the parasitics that ``signoff-23`` extracted. The open misses are listed at the end. Figures that rest on the SRAMs' typical-only views are estimates and are marked so.
 
 Outline and pins
 ----------------
 
 The outline runs from (0, 0) to (4,140.0, 1,191.36) um. It was fixed at RTL freeze (the specification, section RTL freeze), and the flow takes it as given. The standard-cell rows fill the core from (5.06, 5.44) to (4,134.94, 1,185.92) um, about 5 um inside each edge. The east edge has no signal pins.
 
-The pin positions below were read with OpenROAD from the routed database of ``route-23``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
+The pin positions below were read with OpenROAD from the routed database of ``route-29``. The floorplan script ``flow/floorplan.tcl`` fixes the edge and the range of each group, and the I/O placer chooses the positions inside that range in every run. Positions can therefore move from one run to the next, so take them from the LEF abstract of the run that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The pin positions below were read with OpenROAD from the routed database of ``ro
      - Layer
      - Ports
      - Range set by the floorplan (um)
-     - Pin centres in ``route-23`` (um)
+     - Pin centres in ``route-29`` (um)
    * - North
      - met2
      - ``in_data[31:0]``, ``in_valid``, ``in_last``, ``in_ready`` (35 pins)
@@ -59,7 +59,7 @@ Keep-outs
 
 The LEF abstract obstructs the wells, li1 and met1 to met4 over the whole outline, so no top-level wire can cross the block on those layers. Met5 carries only the block's own supply straps, which are pins of the abstract (see Power grid). The block's rule is that met5 carries no signal. A top-level signal on met5 between the straps has not been checked, so route top-level signals around the block.
 
-Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-23`` they stand as follows, where the floorplan script puts them in every run:
+Inside the block, each SRAM has a halo of 10 um in which the rows are cut, so no standard cell is placed there. Soft placement blockages fill the 40 um channels between neighbouring macros, five in the state row and one in the channel row. These keep-outs need nothing from you, but they show where the block holds no logic. The state memories S0 to S5 are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 um wide) and the channel memories C0 and C1 are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 um wide). In ``route-29`` they stand as follows, where the floorplan script puts them in every run:
 
 ============  ========  ===========  ==========================================================  ==================
 Row           Macros    Orientation  West edges, x (um)                                          y (um)
@@ -85,14 +85,14 @@ Join the controller's grid to both ends of every strap, at the west edge and at 
 =======  ===========================  ==============================  ==============
 Rail     Worst static drop            Where                           Run
 =======  ===========================  ==============================  ==============
-``VDD``  0.47% (8.41 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-19``
-``VSS``  0.45% (8.11 mV), estimate    S3, at (2,313.57, 243.45) um    ``signoff-19``
+``VDD``  0.47% (8.4 mV), estimate     S3, at (2,313.57, 243.45) um    ``signoff-23``
+``VSS``  0.45% (8.1 mV), estimate     S3, at (2,313.57, 243.45) um    ``signoff-23``
 =======  ===========================  ==============================  ==============
 
 Sign-off made this analysis with these assumptions:
 
 * Ideal supplies at the 86 feed points of each rail, and the kit's layer resistances.
-* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 121.0 mW in all (``signoff-19``), or about 67 mA on each rail.
+* The power of the testbench's workload run in function mode at the typical corner (1.80 V, 25 C), 120.8 mW in all (``signoff-23``), or about 67 mA on each rail.
 * 5 mW for each SRAM, from the sign-off limits, added to what the SRAM Liberty states. The eight SRAMs come to 60.1 mW. Their real current is not known, so both drops are estimates.
 
 Current density was not checked. The drop of the controller's grid up to the strap ends adds to the block's, and the 3% limit covers both. With the block at 0.47%, the controller's grid may drop up to 2.53% at the strap ends.
@@ -100,26 +100,26 @@ Current density was not checked. The drop of the controller's grid up to the str
 Clocks
 ------
 
-``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. The root and spine nets of both clocks are routed first, alone, on met3 and met4, and held there through the rest of the route, and the branches are balanced again on the global route, each against its clock's latest branch, with ``clkbuf_8`` stages ahead of its gate or branch driver. In ``route-23`` the earliest ``core_clk`` sink at ss is ``u_engine/u_state/g_half[1].g_field[2].g_history.u_memory/read_address_pin[4]``, alone on a leaf of the branch of clock gate ``u_engine/u_memory_gate/gate_7_0``, below the state row's top edge in column 3. The latest is ``u_syndrome/rotate_word[1][2]``, on the branch of clock gate ``u_syndrome/u_gate/gate_4_1`` in column 2.
+``core_clk`` and ``hclk`` enter at the west edge, and each drives its own tree inside the block. Their periods and uncertainties are in the specification, section Clocks, resets and modes. ``hclk`` clocks only the register file and its side of the two crossings. The ``core_clk`` tree is a spine of ``clkinv_16`` that runs east along the middle of the core, with a repeater every 1.2 mm and taps in four columns on either side of the state row's top edge (the specification, section Clock tree as built). The output stage is fenced into the south-east corner during global placement, so every copy of its clock gate lies in the two eastern columns. The root and spine nets of both clocks are routed first, alone, on met3 and met4, and held there through the rest of the route, and the branches are balanced again on the global route, each against its clock's latest branch, with ``clkbuf_8`` stages ahead of its gate or branch driver. In ``route-29`` the earliest ``core_clk`` sink at ss is the reset synchronizer's ``u_core_reset/stage2`` (3.709 ns) and the latest ``u_syndrome/rotate_word[3][14]`` (4.232 ns).
 
-Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 267 ``hclk`` registers in ``route-23``, 20 lie at the west end by the pin and 247 between x = 2,730 um and 3,615 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers on the branch of column 0, 18 on column 2's and 229 on column 3's). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries six ``clkbuf_8`` delay stages in ``route-23`` and column 2's branch three. Both trees can change from one run to the next, so take their figures from the run that you integrate.
+Most ``hclk`` registers belong to the status crossing, which takes the output stage's counters, and the placer puts them east beside the fenced output stage. Of the 267 ``hclk`` registers in ``route-29``, 20 lie at the west end by the pin and 247 between x = 2,730 um and 3,615 um. ``hclk`` therefore has a spine of its own from its pin, 19 um north of the ``core_clk`` spine: a ``clkinv_16`` at the pin, a repeater every 1.2 mm, and a tap with a ``clkbuf_16`` branch driver in each of the three columns that hold its registers (20 registers on the branch of column 0, 18 on column 2's and 229 on column 3's). Its branches are balanced against its own latest branch, not against ``core_clk``'s, so the short branch at the pin carries six ``clkbuf_8`` delay stages in ``route-29`` and column 2's branch three. Both trees can change from one run to the next, so take their figures from the run that you integrate.
 
-The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-18`` (``route-23``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same database (``signoff-19``), the mean over the clock's registers of each register's arrival midway between early and late. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
+The first three figure columns are from ``scripts/clock_tree_report.tcl`` (``make clock-report``) on the extracted parasitics of ``signoff-23`` (``route-29``). They are late arrivals with the corner's derates, from the clock pin to each register and SRAM clock pin. The last column is sign-off's figure for the same database (``signoff-23``), the mean arrival over the clock's port registers that its port-skew check reports. The constraints count the port budgets from the register nearest that mean. Shift mode gives the same figures as function mode.
 
 ======================  ==================  ==================  =========  ==========================
 Clock, corner           Insertion delay     Earliest sink       Skew       Mean register arrival
 ======================  ==================  ==================  =========  ==========================
-``core_clk``, ss        4.437 ns            3.700 ns            0.737 ns   3.846 ns
-``core_clk``, tt        2.388 ns            1.964 ns            0.424 ns   2.108 ns
-``core_clk``, ff        1.612 ns            1.318 ns            0.294 ns   1.412 ns
-``hclk``, ss            3.174 ns            2.763 ns            0.411 ns   2.893 ns
-``hclk``, tt            1.749 ns            1.463 ns            0.286 ns   1.626 ns
-``hclk``, ff            1.184 ns            0.991 ns            0.194 ns   1.102 ns
+``core_clk``, ss        4.232 ns            3.709 ns            0.523 ns   3.743 ns
+``core_clk``, tt        2.270 ns            1.948 ns            0.321 ns   2.049 ns
+``core_clk``, ff        1.534 ns            1.313 ns            0.221 ns   1.373 ns
+``hclk``, ss            3.179 ns            2.767 ns            0.412 ns   2.894 ns
+``hclk``, tt            1.751 ns            1.465 ns            0.286 ns   1.626 ns
+``hclk``, ff            1.188 ns            0.992 ns            0.195 ns   1.104 ns
 ======================  ==================  ==================  =========  ==========================
 
 The ``core_clk`` tree has 5,851 sinks and the ``hclk`` tree 267. When you balance the controller's tree, take the mean register arrival as the block's latency at its clock pin. Each port budget holds as given when the controller's register at the other end is clocked at that time, and any difference between the two clocks adds to or takes from the budget. The timing models carry the block's insertion delay on their clock pins, and the boundary constraints add the mean arrival of the corner that you set (see Hand-off views).
 
-No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-19`` the ``core_clk`` port registers lie within 0.352 ns of the mean register arrival at ss against a limit of 0.5 ns, and the ``hclk`` port registers within 0.324 ns against a limit of 0.75 ns.
+No port carries a gated clock, but the block gates its own clocks with the kit's ``sdlclkp`` cell. The registers that drive ``out_data``, ``out_last``, ``out_fail``, ``out_iterations`` and ``out_corrected`` are clocked through the output stage's gate. The gate is open while the stage has work, and these registers change only when a beat is loaded, so the outputs keep the last beat's values while the stage is idle, as they would on a free-running clock. ``out_valid``, ``in_ready`` and the registers that capture the input stream run on the ungated clock, and the ``hclk`` side has no clock gate. ``scan_en`` is the test enable of every gate, so every gate is open in shift mode. In ``signoff-23`` the ``core_clk`` port registers lie within 0.294 ns of their mean arrival at ss against a limit of 0.5 ns, and the ``hclk`` port registers within 0.321 ns against a limit of 0.75 ns.
 
 Resets
 ------
@@ -187,7 +187,7 @@ The budgets are the specification's. Each is the part of the clock period that t
      - 12.5 inside the block, no hold check
      - 12.5 inside the block, no hold check
 
-Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-19`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.554 ns of setup slack (``scan_out[5]`` at ss) and 0.175 ns of hold slack (``hreadyout`` at ff) in function mode. Every output port's last stage stands within 50 um of its pin (``flow/port_stages.tcl``). In ``route-23`` the farthest stands 42 um from its pin (``out_data[63]``). The port report (``make port-report``) reads the worst output slew at ss as 0.136 ns, also at ``out_data[63]``, and 0.125 ns on the AHB outputs (``hrdata[8]``). The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
+Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4``, and every port is loaded with 20 fF. Inside the block the transition limit is 1.0 ns on data and 0.5 ns on clock paths. In ``signoff-23`` every port path met its budget in both modes at all three corners, since setup and hold were met at every endpoint. The outputs kept at least 3.462 ns of setup slack (``scan_out[5]`` at ss) and 0.175 ns of hold slack (``hreadyout`` at ff) in function mode. Every output port's last stage stands within 50 um of its pin (``flow/port_stages.tcl``). In ``route-29`` the farthest stands 42 um from its pin (``out_data[63]``). The port report (``make port-report``) reads the worst output slew at ss as 0.136 ns, also at ``out_data[63]``, and 0.125 ns on the AHB outputs (``hrdata[8]``). The port registers of both clocks lie within sign-off's skew limits in both modes at every corner (see Clocks).
 
 Scan chains
 -----------
@@ -195,7 +195,7 @@ Scan chains
 The block has full scan with eight chains. Chains 0 to 5 shift on ``core_clk`` and chains 6 and 7 on ``hclk``. To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at 20 MHz (50 ns). In function mode, hold both at 0. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``:
 
 =====  ============  =========================  ==========================  =====================
-Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-23``
+Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flops in ``route-29``
 =====  ============  =========================  ==========================  =====================
 0      ``core_clk``  285.94                     294.10                      972
 1      ``core_clk``  284.58                     299.54                      973
@@ -207,11 +207,11 @@ Chain  Clock         ``scan_in`` pin, y (um)    ``scan_out`` pin, y (um)    Flop
 7      ``hclk``      276.42                     298.18                      134
 =====  ============  =========================  ==========================  =====================
 
-``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-23`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 6,102 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
+``scripts/scan_shift.py`` (``make scan-shift``) traced these chains in the final netlist of ``route-29`` and shifted a pseudo-random sequence through each in Icarus, with both clocks at 50 ns, ``hclk`` 12.5 ns after ``core_clk`` and both resets held high. All eight shift, with 6,102 flops in all. Every flop of these chains shifts on the rising edge and no chain inverts, so ``scan_out[n]`` gives each bit back after as many cycles as the chain has flops.
 
-``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,835 on ``core_clk`` and 267 on ``hclk`` in ``route-23``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
+``flow/scan_stitch.tcl`` stitches the chains after global placement. It splits the flops of each clock domain into bands of equal count from south to north, and orders each band as a loop from the west edge to the east and back. Which flops form a chain, and in which order, therefore follow the placement, and the lengths follow each domain's flop count (5,835 on ``core_clk`` and 267 on ``hclk`` in ``route-29``). Both can change in every run, so take the lengths of the run that you integrate from ``make scan-shift`` or from the ``Scan chain`` lines of the flow's global placement log.
 
-At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-23`` the flow's repair put a hold delay cell (``dlygate4sd3_1``) between the pin and its buffer on ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[7]``, and resized the buffer of the other four to ``buf_12`` (``scan_in[3]`` and ``scan_in[4]``) or ``buf_16`` (``scan_in[5]`` and ``scan_in[6]``), while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
+At the top level, each instance brings its own eight chains, sixteen in all. Connect each ``scan_in`` and ``scan_out`` to the controller's test logic, or join chains of the same clock into longer chains. The chains have no lockup latch at either end, so put one between a block chain and a top-level chain segment on another clock. Chain stitching puts a ``buf_4`` next to each ``scan_in`` and ``scan_out`` pin. In ``route-29`` the flow's repair put a hold delay cell (``dlygate4sd3_1``) between the pin and its buffer on ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[7]``, and resized the buffer of the other four to ``buf_12`` (``scan_in[3]`` and ``scan_in[4]``) or ``buf_16`` (``scan_in[5]`` and ``scan_in[6]``), while every ``scan_out`` is driven by its ``buf_4``. No chain ends on the first stage of a synchronizer. In function mode each ``scan_out`` carries the last flop of its chain, and its value has no meaning.
 
 Estimates
 ---------
@@ -219,31 +219,27 @@ Estimates
 The SRAMs have only a typical view, which every corner reads. The constraints derate it by 10% both ways, and by 16% late at the slow corner. These figures rest on it and are estimates:
 
 * Every timing figure of a path that starts or ends at an SRAM, at every corner, and every figure of the timing models that passes through an SRAM.
-* The power of the workload, 121.0 mW, of which 60.1 mW is in the SRAMs (``signoff-19``), and the IR drop that follows from it.
-* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-19``.
+* The power of the workload, 120.8 mW (``signoff-23``), with 5 mW for each SRAM from the sign-off limits besides what their Liberty states, and the IR drop that follows from it.
+* The capacitance limit of 27.56 fF on the SRAM ``dout1`` outputs, which no pin misses at any corner in ``signoff-23``.
 * The clock arrival at the SRAM clock pins, whose load is the typical view's pin capacitance.
 
 Open misses
 -----------
 
-``signoff-19`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.616 ns (function mode, ss) and the worst hold slack 0.064 ns (ff, in both modes). Sign-off's electrical check found no pin over its slew or capacitance limit. No net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean. The clock tree's 0.5 ns slew limit is measured by the clock report below.
+``signoff-23`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup and hold were met in both modes at all three corners, the worst setup slack being 0.608 ns (function mode, ss) and the worst hold slack 0.070 ns (ff, in both modes). Sign-off's electrical check found no pin over its slew or capacitance limit. No net breaks an antenna rule, detailed routing ended with no violation, and DRC and LVS were clean. The clock tree's 0.5 ns slew limit is measured by the clock report: no tree pin of either clock is over it at any corner in either mode on ``route-29`` (0.480 ns worst, at ss, ``clock_local_clock_branch_6_1_level1_6/A``), and ``core_clk``'s skew (0.523 ns at ss) meets the 0.6 ns target.
 
-The project's own layout checks below fail on the database of ``route-23``, with the parasitics that ``signoff-18`` extracted. Each of these misses stands in ``signoff/pending`` with its figure. The other layout checks pass there: scan shift through all eight chains, the port report and the four-state run.
+The project's own layout checks below fail on the database of ``route-29``, with the parasitics that ``signoff-23`` extracted. Each of these misses stands in ``signoff/pending`` with its figure. The other layout checks pass there: the clock tree's slew and skew, scan shift through all eight chains, the port report and the four-state run.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Check
-     - Figure in ``route-23`` (``signoff-18``'s parasitics)
+     - Figure in ``route-29`` (``signoff-23``'s parasitics)
    * - Clock insertion delay (``make clock-report``)
-     - ``core_clk`` 4.437 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner (3.174 ns at ss), and ``core_clk`` at tt and ff.
-   * - Clock skew (``make clock-report``)
-     - ``core_clk`` 0.737 ns at ss, against 0.6 ns, between the earliest and latest sinks named in Clocks. ``hclk`` meets it at every corner (0.411 ns at ss), and ``core_clk`` at tt and ff.
-   * - Clock tree slew (``make clock-report``)
-     - 9 ``core_clk`` tree pins over 0.5 ns at ss, the worst 0.895 ns at ``clock_local_clock_branch_4_1_level1_6/A``, and 5 at tt, the worst 0.584 ns. None is over at ff, and no ``hclk`` pin is over at any corner. Every one is on ``clock_branch_4_1_net``, which runs from the branch driver ``clock_branch_4_1`` (``clkbuf_16``) to its seven level-one ``clkbuf_16`` stages and one antenna diode. These loads lie within about 420 um by 610 um, but the routed net is about twice as long as a Steiner tree over them, and sign-off extracts 0.443 pF on it at ss.
+     - ``core_clk`` 4.232 ns at ss, against 3.5 ns. ``hclk`` meets it at every corner (3.179 ns at ss), and ``core_clk`` at tt and ff.
    * - Clock trunk wiring (``make trunk-report``)
-     - 3,475 problems on the 505 trunk nets. 3,463 met1 and met2 wires run beyond pin access, 5,124 um on met1 and 8,729 um on met2. In 10 places a signal wire lies 0.385 to 0.400 um from a spine net on met3 (``clock_spine_1_net``, ``clock_spine_2_net``, ``bus_clock_spine_1_net``, ``bus_clock_spine_2_net``), against the rule's 0.6 um. The spine nets are held as special wires while the detailed router runs, so it keeps only the layer's own spacing from them. Two leaf nets, ``clock_local_clock_branch_4_1_leaf_42_net`` and ``clock_local_clock_branch_6_1_leaf_26_net``, drive the delay stages ahead of the ``clk0`` pins of C0 and C1 but lack the ``CLOCK_TRUNK`` rule. Every root and spine net lies wholly on met3 and met4.
+     - 3,428 problems on the 483 trunk nets. 3,418 met1 and met2 wires run beyond pin access, 4,155 um on met1 and 7,099 um on met2, most of them within a few um of a pin. In 9 places a signal wire lies 0.385 to 0.455 um from a held net on met3 or met4 (``clock_spine_1_net``, ``clock_spine_2_net``, ``bus_clock_spine_1_net``, ``bus_clock_spine_2_net``, ``clock_local_clock_branch_6_1_level1_6_net``), against the rule's 0.6 um. The held nets are special wires while the detailed router runs, so it keeps only the layer's own spacing from them. One leaf net, ``clock_local_u_engine_memory_clk_7_0_leaf_1_net``, drives the delay stage ahead of an SRAM clock pin but lacks the ``CLOCK_TRUNK`` rule. Every root and spine net lies wholly on met3 and met4.
 
 Hand-off views
 --------------
@@ -340,19 +336,19 @@ Read-back checks
 
 A model figure may be 10 ps below the block's (rounding) and 150 ps above it. The model is pessimistic for two reasons. The SDF that carries the derates holds one delay per arc and edge, so a cell with arcs of both senses (xor, xnor, a mux select) gets the worse of the two. On the routed database of run ``route-7``, that added 0.11 ns to the setup requirement of ``out_ready`` at ss_100C_1v60 at one ``xor2_1``. The model also lumps an output's wire capacitance with its load, which added up to 0.08 ns there.
 
-On the views that run ``handoff-7`` wrote from the database of ``route-23`` with the hand-off scripts of commit 979a93a, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is 0.095 ns at ss_100C_1v60, on the setup requirement of ``out_ready``. At tt_025C_1v80 it is 0.047 ns, on the clock-to-output delay of ``out_data[16]``, and at ff_n40C_1v95 0.034 ns, on that of ``out_data[19]``. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
+On the views that run ``handoff-9`` wrote from the database of ``route-29`` with the hand-off scripts of commit 7ef3532, every check passes. The model check compares 527 figures at each corner. The largest difference from the block is 0.097 ns at ss_100C_1v60, on the setup requirement of ``out_ready``. At tt_025C_1v80 it is 0.047 ns, on the clock-to-output delay of ``out_data[19]``, and at ff_n40C_1v95 0.034 ns, on that of ``out_data[18]``. Before the hold checks' early values went into both columns of the SDF, the models of release 1.0's database were below the block on 5 hold figures at ss_100C_1v60, by up to 22.5 ps, and on 4 at tt_025C_1v80, by up to 13 ps.
 
-``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-7`` it caught all 6 spoiled views.
+``make handoff-spoil`` shows that the checks can fail. ``scripts/handoff/spoil_views.py`` takes each line of ``tests/cases/handoff_spoils.txt``, writes a spoiled copy of one view under ``build/handoff/spoil/`` (an abstract without a pin, a model with a setup, hold or output arc moved, a boundary file with a port renamed, a GDS with an SRAM emptied), runs that view's check on it, and fails unless the check fails. On the views of ``handoff-9`` it caught all 6 spoiled views.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-7`` that is 1.350 ns at ss_100C_1v60 (``hrdata[29]``), 0.486 ns at tt_025C_1v80 and 0.317 ns at ff_n40C_1v95 (both ``hrdata[18]``). Check hold on those paths with the netlist and SPEF, or keep that margin.
+* The model has no early clock-to-output delay. A hold check at a register that an output feeds sees the late delay, which is later than the block's early delay by up to the figure that ``check_model.tcl`` prints for each corner. On the views of ``handoff-9`` that is 1.360 ns at ss_100C_1v60, 0.496 ns at tt_025C_1v80 and 0.324 ns at ff_n40C_1v95 (all ``hrdata[11]``). Check hold on those paths with the netlist and SPEF, or keep that margin.
 * Models written with release 1.0's scripts (commit 8bcc0cf) are up to 22.5 ps optimistic on the hold requirements of ``hsel``, ``htrans[1]``, ``in_last`` and ``in_valid`` at ss_100C_1v60 and tt_025C_1v80. Build the views with commit d10a81c or later.
 * There is no timing model of shift mode. Time scan shift with the netlist, the SPEF and ``ldpc_decoder_shift.sdc``.
 * ``write_timing_model`` writes ``VDD`` and ``VSS`` into the models as input pins without arcs. Leave them unconnected in a timing netlist.
 * Common clock pessimism removal, which the block's own checks apply, is not in the model.
-* The views come from the database of ``route-23``, on which sign-off passes and the project's clock and trunk reports fail. The README lists what is open.
+* The views come from the database of ``route-29``, on which sign-off passes and the project's clock insertion-delay and trunk reports fail. The README lists what is open.
 
 Grade script and trunk report
 -----------------------------

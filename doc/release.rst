@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of the Toccoa-LDPC decoder is tag ``v1.6`` (branch ``release-1.6``). Its RTL, flow, constraints and sign-off configuration are those of commit 7ef3532, its recorded figures those of commit d250ea6, and the commits after it up to the tag change only documents, run excerpts and the pending list. The RTL is release 1.5's. Against release 1.5 it changes the flow:
+
+* every clock trunk net that a trial global route takes beyond 1.25 times a spanning tree over its pins plus 50 um is routed alone and held with the spine nets (``CLOCK_HELD_DETOURS``), and the cells on a held net stay in place until the release;
+* the held nets get their antenna diodes while they are routed alone, and the detailed-route stage ends with up to four antenna rounds, each checked after its route (``ANTENNA_LAST_ROUNDS``);
+* the clock rebalance reads the held and trunk nets at their routed capacitance and aims each branch 0.1 ns before its target;
+* before detailed routing, the trunk nets' met1 and met2 runs in the global-route guides are lifted to met3 and met4 (``flow/trunk_layers.tcl``);
+* ``make`` runs the flow on twelve threads on CPUs 0 to 11 by default;
+* ``runs/signoff.csv`` holds the figures of ``route-29``, recorded by ``record-9``.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``route-29`` is ``make signoff`` at the default twelve threads in a clean clone with ``build/`` empty and the locked limits beside it. Synthesis to the clock tree ran from f63c146 (``make cts``); no later commit changes a file of those stages. Commits 2698d23 and 7ef3532 were then pulled and ``make signoff`` ran from the global route on; the flow took 1 hour 24 minutes in all (global routing 13 minutes, detailed routing with its repairs, the trunk guide lift and its antenna rounds 52). It was stopped as its sign-off run began, ``record-9`` wrote the layout's figures (commit d250ea6), and ``make signoff`` ran again in the same checkout after d250ea6 was pulled. Its sign-off run ``signoff-23`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup is +0.608 ns at ss and hold +0.070 ns at ff, with every other sign-off figure within its limit (README, Status).
+
+The layout checks of ``route-29``: the clock report finds no tree pin of either clock over 0.5 ns at any corner in either mode (0.480 ns worst, at ss) and ``core_clk``'s skew at 0.523 ns at ss, within 0.6 ns; it fails only on ``core_clk``'s insertion delay at ss (4.232 ns against 3.5 ns). The trunk report fails with 3,428 problems. The port report, scan shift on all eight chains (6,102 flops) and the four-state run pass. ``make signoff`` exits 2 for the two failing reports.
+
+Against release 1.5 nothing that it reached is given back: every sign-off check passes; the clock-tree slew is met again at every corner (release 1.5: 9 pins over at ss and 5 at tt); ``core_clk``'s insertion delay at ss falls from 4.437 to 4.232 ns, below release 1.4's 4.281 ns, and its skew from 0.737 to 0.523 ns; the trunk report falls from 3,475 to 3,428 problems, and the met1 and met2 wire beyond pin access from 13.9 to 11.3 mm. Setup falls from +0.616 to +0.608 ns and hold rises from +0.064 to +0.070 ns.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``handoff-9`` is ``make handoff`` and ``make handoff-spoil`` on ``route-29``'s database, in its checkout, on CPUs 12 to 14 beside ``record-9`` and the second ``make signoff``. Every view passes its check, the timing models lie within 0.097, 0.047 and 0.034 ns of the block at ss, tt and ff, and all 6 spoiled views are caught. Its GDS was copied before the second ``make signoff`` merged the layout again from the same inputs; the two compare equal cell by cell and shape by shape.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with ``route-29``'s figure, its cause and the record of every attempt. Neither is a sign-off check.
+
+* ``core_clk`` insertion delay at ss: 4.232 ns against 3.5 ns. Best attempt: ``relQ``, 4.230 ns, not released.
+* Trunk wiring: 3,428 problems, 3,418 of them met1 and met2 wires beyond pin access.
+
 Release 1.5
 -----------
 
