@@ -16,7 +16,7 @@ Release 1.6 of the Toccoa-LDPC decoder is tag ``v1.6`` (branch ``release-1.6``).
 Layout and sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-``route-29`` is ``make signoff`` at the default twelve threads in a clean clone with ``build/`` empty and the locked limits beside it. Synthesis to the clock tree ran from f63c146 (``make cts``); no later commit changes a file of those stages. Commits 2698d23 and 7ef3532 were then pulled and ``make signoff`` ran from the global route on; the flow took 1 hour 24 minutes in all (global routing 13 minutes, detailed routing with its repairs, the trunk guide lift and its antenna rounds 52). It was stopped as its sign-off run began, ``record-9`` wrote the layout's figures (commit d250ea6), and ``make signoff`` ran again in the same checkout after d250ea6 was pulled. Its sign-off run ``signoff-23`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup is +0.608 ns at ss and hold +0.070 ns at ff, with every other sign-off figure within its limit (README, Status).
+``route-29`` is ``make signoff`` at the default twelve threads in a clean clone with ``build/`` empty and the locked limits beside it. Synthesis to the clock tree ran from f63c146 (``make cts``); no later commit changes a file of those stages. Commits 2698d23 and 7ef3532 were then pulled and ``make signoff`` ran from the global route on; the flow took 1 hour 24 minutes in all (global routing 13 minutes, detailed routing with its repairs, the trunk guide lift and its antenna rounds 52). It was stopped 6 minutes into its sign-off run (21 checks had passed and none had failed; the record check had not run), ``record-9`` wrote the layout's figures (commit d250ea6), and ``make signoff`` ran again in the same checkout after d250ea6 was pulled. Its sign-off run ``signoff-23`` ended with **SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults**. Setup is +0.608 ns at ss and hold +0.070 ns at ff, with every other sign-off figure within its limit (README, Status).
 
 The layout checks of ``route-29``: the clock report finds no tree pin of either clock over 0.5 ns at any corner in either mode (0.480 ns worst, at ss) and ``core_clk``'s skew at 0.523 ns at ss, within 0.6 ns; it fails only on ``core_clk``'s insertion delay at ss (4.232 ns against 3.5 ns). The trunk report fails with 3,428 problems. The port report, scan shift on all eight chains (6,102 flops) and the four-state run pass. ``make signoff`` exits 2 for the two failing reports.
 
